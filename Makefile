@@ -210,10 +210,12 @@ include mk/ci.mk
 # ---------------------------------------------------------------------------
 # sign-off
 
-# signoff/pkd.toml reads build/pkd/final.odb and final.gds.
+# signoff/pkd.toml reads build/pkd/final.odb and final.gds. With RECORD=1 the whole runs write their figures to
+# runs/signoff.csv, which is then committed.
+SIGNOFF_RECORD := $(if $(RECORD),--record)
 .PHONY: signoff_early signoff_pkd
 signoff_early: $(B)/5_place.odb
 	$(SIGNOFF) run signoff/pkd.toml --early $(B)/5_place.odb
 
 signoff_pkd: $(B)/final.odb $(B)/final.gds
-	$(SIGNOFF) run signoff/pkd.toml
+	$(SIGNOFF) run signoff/pkd.toml $(SIGNOFF_RECORD)

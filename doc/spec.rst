@@ -222,10 +222,11 @@ Hand-off views
 --------------
 
 ``make views`` writes the abstract LEF, the netlist, the SDC, the GDS, SPEF at each corner, and Liberty at the slow,
-typical and fast corners. Each Liberty view is written in a timing session of its own corner, in ``func`` (``scan_en``
-and ``test_mode`` held at 0), from constraints without a driving cell on the clock port. The chain inputs get the
-transition that the 1.2 mm hop gives them at that corner, because a scalar setup or hold arc cannot follow the
-input edge.
+typical and fast corners. Each Liberty view is written in a timing session of its own corner, with ``test_mode`` held
+at 0 as in ``func``, from constraints without a driving cell on any input. ``scan_en`` stays free, so that the views keep
+the scan arcs for the shift mode; its data paths are those of ``func``. The chain inputs (``chain_in_*`` and
+``chain_out_ready``) get the transition that the 1.2 mm hop gives them at that corner (0.55, 0.32 and 0.19 ns at slow,
+typical and fast), because a scalar setup or hold arc cannot follow the input edge.
 
 The views pass when the test top ``pkd_pair``, timed with them, agrees within 3% with flat timing of both copies'
 extracted netlists on every chain-hop path, at the slow, typical and fast corners. A path's length is the data

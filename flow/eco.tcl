@@ -69,6 +69,27 @@ foreach line [split $text \n] {
 }
 puts "ECO: $upsized buffers over their capacitance limit made sg13g2_buf_8"
 
+# An SRAM output drives its read register across the channel, and the kit's view allows it 0.064 pF. The resizer
+# passes over a macro's driver, and report_check_types -violators drops a miss under 1 fF, so each SRAM output is
+# judged here on the slow corner's extraction: at 85% of its limit or more it gets a buffer just below its pin.
+set sram_output_cap_limit 0.064e-12
+set sram_cap_limit [expr {$sram_output_cap_limit * 0.85}]
+set sram_buffers 0
+foreach inst [sram_insts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set net [get_nets -of_objects $pin]
+        if {[$net capacitance [sta::find_scene slow] max] < $sram_cap_limit} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        insert_buffer -buffer_cell sg13g2_buf_2 -net $net -location [list [um $x] [expr {[um [$box yMin]] - 2.0}]] \
+            -buffer_name sram_output_buffer
+        incr sram_buffers
+    }
+}
+puts "ECO: $sram_buffers SRAM outputs buffered"
+
 repair_design {*}$electrical_margins
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100

@@ -151,7 +151,7 @@ pair_models_fault: $(P)/flat/hops_slow.tsv
 
 .PHONY: pair_signoff
 pair_signoff: $(P)/final.odb $(P)/final.gds
-	$(SIGNOFF) run signoff/pkd_pair.toml -j $(PAIR_THREADS)
+	$(SIGNOFF) run signoff/pkd_pair.toml -j $(PAIR_THREADS) $(SIGNOFF_RECORD)
 
 .PHONY: pair_image
 pair_image: $(P)/5_route.odb
