@@ -218,6 +218,9 @@ Floorplan
 
 The floorplan, pin plan, power grid and the derivation of the outline are in *Bharani-PKD floorplan*.
 
+The outline is fixed from RTL freeze on: the die of ``pkd`` is 1,845.60 um wide and 1,160.46 um high, the size that
+the routed database of the passing sign-off run has (``runs/signoff_pkd_pass.rst``).
+
 Hand-off views
 --------------
 

@@ -91,5 +91,18 @@ DRC the detailed router's markers.
      - 0
      - 0
      - 864,543
+   * - third routed run, sign-off passes (:doc:`signoff_pkd_pass`)
+     - 899b512 (flow), 7579c5f (RTL)
+     - ECO round with SRAM output buffers, sign-off
+     - +0.011
+     - 0
+     - 0.035
+     - 0
+     - 0
+     - 864,781
 
-``pkd_placed.png`` is the layout of the last run, written by ``make image``.
+RTL freeze is declared at the RTL of commit 7579c5f: the passing sign-off run of ``pkd`` calls for no RTL change. From
+then on an RTL change needs a reason from a report, a review row or a failing test.
+
+``pkd_placed.png`` is the layout of the last placed run, written by ``make image``; ``pkd_routed.png`` that of the
+passing routed run, written by ``make image_routed``.

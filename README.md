@@ -15,10 +15,12 @@ at the south edge over the gap in each SRAM row.
 ## Targets and results
 
 The placed figures come from a clean clone of commit 8fef36b (RTL of e8a9ea3) run by `.ci/run`, with timing after
-detailed placement, an ideal clock and placement parasitics. The routed figures come from the second whole sign-off run,
-which judged the ECO round of the routed database: `make signoff_pkd` on the RTL of commit cc73232 with the flow of
-47e4b8a ([runs/signoff_eco.rst](runs/signoff_eco.rst)). Timing is at the slow corner (1.08 V, 125 C) in `func` unless the row says otherwise, with scan flops, clock
-gates, 5% derates and 0.25 ns setup uncertainty in.
+detailed placement, an ideal clock and placement parasitics. The routed figures come from the whole sign-off run that
+passes, `make signoff_pkd RECORD=1` on the flow of commit 899b512 and the RTL of 7579c5f
+([runs/signoff_pkd_pass.rst](runs/signoff_pkd_pass.rst)); its figures are in `runs/signoff.csv`. The model check
+figures come from `make pair_flat pair_models` on the views of that commit. Timing is at the slow corner (1.08 V,
+125 C) in `func` unless the row says otherwise, with scan flops, clock gates, 5% derates and 0.25 ns setup uncertainty
+in.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -29,11 +31,11 @@ gates, 5% derates and 0.25 ns setup uncertainty in.
 | setup after placement | at least -0.42 ns | -0.019 ns | [runs/placement_k24.rst](runs/placement_k24.rst) |
 | starting utilization | 52% of the area left by SRAMs and halos | 51.9% | `make floorplan` |
 | outline | about 1.6 : 1 | die 1,845.60 x 1,160.46 um, core 1.598 : 1 | `make floorplan` |
-| setup, routed, after the ECO round | at least 0 in every mode and corner | -0.064 ns at slow in `func` (1 endpoint); +1.176 typical, +1.707 fast | whole sign-off run |
-| hold, routed | at least 0 | +0.033 ns (fast, `func`) | whole sign-off run |
+| setup, routed, after the ECO round | at least 0 in every mode and corner | +0.011 ns (slow, `func`) | whole sign-off run |
+| hold, routed | at least 0 | +0.035 ns | whole sign-off run |
 | clock tree | at most 2.7 ns insertion, 0.6 ns skew | 1.66 ns, 0.44 ns | whole sign-off run |
-| slew, capacitance, fanout | Liberty's and the SDC's | one net at 363 fF against 300 fF | whole sign-off run |
-| static IR drop | at most 2% per rail | 0.12%, fed over every TopMetal1 pin; the chip's feed points are now in `signoff/pkd.toml` and not yet run | whole sign-off run |
+| slew, capacitance, fanout | Liberty's and the SDC's | no miss | whole sign-off run |
+| static IR drop | at most 2% per rail | pass, fed at the chip's 94 VSS and 114 VDD strap crossings (`signoff/pkd.toml`) | whole sign-off run |
 | power on the workload | | 15.1 mW at typical | whole sign-off run |
 | DRC, LVS, antennas, router | no marker | 0, clean, 0, 0 | whole sign-off run |
 | equivalence, RTL against netlist, crossings, gate-level bench | pass | pass | whole sign-off run |
@@ -41,24 +43,30 @@ gates, 5% derates and 0.25 ns setup uncertainty in.
 | mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 20 of 20 | `make function` |
 | scan shift through eight chains | every chain shifts its pattern | pass, 877 to 878 flops a chain | `make scan_shift` |
 | four-state reset | no control output unknown after reset | pass | `make four_state` |
-| Liberty views against flat timing | within 3% on every chain hop, without derates | up to 10.8% short (hold, slow), every path beyond 3% | [runs/pair_model_check.rst](runs/pair_model_check.rst) |
+| Liberty views against flat timing | within 3% on every chain hop, without derates | pass at slow, typical and fast; worst +2.68% (`hop_data[40]` hold, slow) | `make pair_models` |
 
 ## Status
 
-`pkd` is not signed off. Its whole sign-off run fails on three items, listed in `signoff/pending` with their figures:
-one setup endpoint at -0.064 ns, one net over its capacitance limit, and the run record that a passing run writes.
-Every other check of `pkd` passes, DRC and LVS on the GDS among them. The test top `pkd_pair` is built to GDS on the
-macro's views, and its first whole run fails on the items listed in `signoff/pending`. The hand-off views miss the
-model check by up to 10.8%, because they were written without the hop's input transition and with `test_mode` free.
-Written with both, they agree within 2.3% (see `doc/spec.rst`, Hand-off views). The RTL is not frozen.
+`pkd` is signed off: its whole sign-off run gives SIGNOFF PASS on the GDS (commit 899b512), with DRC, LVS, setup, hold,
+electrical, IR drop at the chip's feed points, equivalence and the gate-level bench among its checks. RTL freeze is
+declared at the RTL of commit 7579c5f, which no run since has called to change; from now on an RTL change needs a
+reason from a report, a review row or a failing test. The outline is fixed at 1,845.60 x 1,160.46 um (`doc/spec.rst`).
+
+The hand-off views are written with `test_mode` at 0 and the hop's rise and fall edges at each corner, and pass the
+model check at all three corners. The test top `pkd_pair` is rebuilt to GDS on them. Its whole sign-off run on these
+views was started and had not finished when this commit was made, so the test top's items from its first run stay
+open in `signoff/pending`, each saying what has changed since.
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the
 floorplan and integration notes, the reference model, the RTL of every unit at full size, the testbenches of both
-levels, the constraints of both modes, the flow from synthesis to GDS with its ECO stage and views, and the project's
-own checks (floorplan and scan, port resets, clock tree, scan shift, four-state reset, flat timing and model check).
+levels, the constraints of both modes, the flow from synthesis to GDS with its ECO stage and views, the project's own
+checks (floorplan and scan, port resets, clock tree, scan shift, four-state reset, flat timing and model check), the
+sign-off of `pkd` with its record, and RTL freeze.
 
-Open: the two timing and electrical misses of `pkd`, the views' timing session, the test top's misses, the chip's
-feed points in the IR-drop run, `runs/signoff.csv`, and RTL freeze.
+Open: the test top's whole sign-off run on the current views and its record in `runs/signoff.csv`, and the items in
+`signoff/pending` (among them a `tool:` row for DRC markers on the kit SRAM's own pins inside `pkd`'s GDS). The model
+check passes with a thin margin (2.68%): one rise and one fall transition a corner stand for hops whose edges spread
+from 0.45 to 0.82 ns (rise, slow), and a per-pin table or a uniform chain output driver would tighten it.
 
 Known weaknesses: two mutants of `pkd` survive the bench. One inverts a bank-full term of the map port's ready, which
 only costs a cycle of `map_ready` because the interface does not bound how soon the port is ready again. The other
