@@ -49,7 +49,8 @@
       "+test=pair_workload",
       "+test=pair_reset_lower",
       "+test=pair_reset_upper",
-      "+test=pair_random"
+      "+test=pair_random",
+      "+test=pair_upstream"
     ]
   },
   "spec": "doc/spec.rst",

@@ -11,7 +11,8 @@ by more than 3% fails the check. The flat timing also writes the hops with the S
 
 The first run uses ``pkd``'s hand-off views of ``LIST_DEPTH`` = 24, written after its ECO round. The second uses
 views written from ``pkd``'s routed database before that round (``build/pkd_pair/rehearsal``), once as the hand-off
-flow wrote them and once with the changes that the specification now asks for.
+flow wrote them and once with the changes that the specification now asks for. The third is the hand-off flow with
+those changes (``flow/views.tcl``), on the database that passes ``pkd``'s sign-off, and it passes.
 
 Hand-off views
 --------------
@@ -117,6 +118,76 @@ We wrote the views again from the earlier routed database, with the hop-facing i
      - +2.1% / +2.2% / -2.3%
      - 0 of 110
 
+Hand-off views with the hop's edges
+-----------------------------------
+
+``flow/views.tcl`` now writes each corner's view in a session of its own with ``test_mode`` at 0 and separate rise and
+fall transitions on ``chain_in_*`` and ``chain_out_ready`` (0.62 and 0.51 ns at slow, 0.37 and 0.29 ns at typical, 0.22
+and 0.19 ns at fast, the means of the flat hops' edges). ``make pair_flat pair_models`` on these views, with
+``pkd`` and the test top rebuilt from an empty ``build/`` in the flow of commit 185b362:
+
+.. code-block:: text
+
+   PASS  models slow: 110 hop paths, worst difference +2.68% (hop_data[40] hold), 0 beyond 3%
+   PASS  models typ: 110 hop paths, worst difference +2.55% (hop_data[40] hold), 0 beyond 3%
+   PASS  models fast: 110 hop paths, worst difference +2.41% (hop_data[40] hold), 0 beyond 3%
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, views against flat
+     - hold, views against flat
+     - paths beyond 3%
+   * - slow
+     - -1.2% to +2.2%, mean +0.2%
+     - -1.6% to +2.7%, mean +0.2%
+     - 0 of 110
+   * - typical
+     - -1.2% to +2.1%, mean +0.1%
+     - -1.5% to +2.6%, mean +0.2%
+     - 0 of 110
+   * - fast
+     - -1.5% to +1.9%, mean +0.1%
+     - -1.9% to +2.4%, mean +0.2%
+     - 0 of 110
+
+The same four hops at slow, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop
+     - setup, flat
+     - setup, views
+     - hold, flat
+     - hold, views
+   * - ``hop_valid``
+     - 3.110
+     - 3.143
+     - 2.062
+     - 2.089
+   * - ``hop_ready``
+     - 3.235
+     - 3.229
+     - 2.150
+     - 2.143
+   * - ``hop_data[0]``
+     - 2.866
+     - 2.874
+     - 1.818
+     - 1.824
+   * - ``hop_data[40]``
+     - 2.327
+     - 2.379
+     - 1.654
+     - 1.698
+
+The error is now spread around zero. The view takes one edge for all the receiving pins, the mean of the 55 hops, so
+a hop whose own edge differs from that mean is timed a little long or short. At ``hop_data[40]`` the view's hold path
+is 44 ps longer than the flat one. The flat timing of the same run has at least 4.515 ns of setup slack and 1.328 ns of
+hold slack on every hop at slow (with the SDC's derates), and 0.453 ns of hold at fast.
+
 Bad input
 ---------
 
@@ -131,7 +202,7 @@ must:
 Open
 ----
 
-The check fails on the hand-off views until they are written as the specification now states, with the hop's
-transition and ``test_mode`` at 0; the rehearsal says that this is enough. A stronger driver at ``pkd``'s chain out
-pins would also shorten the hop's edge, and with it the part of the path that a scalar arc gets wrong. Not checked
-here: the shift mode, and the views' other pins, which no hop path reaches.
+The check passes at every corner, but with 0.3% to spare at slow. One rise and one fall transition a corner stand for
+hop edges that spread from 0.45 to 0.82 ns (rise, slow). A per-pin transition in the views' SDC, or a chain output
+driver sized so that every hop's edge is alike, would widen the margin. Not checked here: the shift mode, and the
+views' other pins, which no hop path reaches.

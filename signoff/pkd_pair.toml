@@ -46,7 +46,7 @@ lib = { slow = "build/pkd/views/pkd_slow.lib", typical = "build/pkd/views/pkd_ty
 
 # The macro's RTL is mutated and judged at its own level, by its own twelve-run bench.
 [[mutants.keep]]
-module = "pkd*"
+module = "pkd"
 reason = "pkd is a hardened block whose mutants are drawn and caught at its own level"
 
 # Feed points at both ends of every TopMetal2 strap, where the chip's supply comes in from beyond the west and east

@@ -8,6 +8,8 @@ module pkd_pair_tb;
   localparam int UPPER = 0;
   localparam int LOWER = 1;
   localparam int CONTROL = 4;
+  localparam int UP = 5;
+  localparam int STREAMS = 6;
   localparam int NEEDS = 7;
   localparam int ERROR_LIMIT = 5;
   localparam int RESET_LEAD = 3;
@@ -39,7 +41,11 @@ module pkd_pair_tb;
   logic [1:0] coord_valid = 2'b00;
   logic [1:0] coord_ready;
   logic [31:0] coord_data = '0;
+  logic chain_in_valid = 1'b0;
   logic chain_in_ready;
+  logic chain_in_last = 1'b0;
+  logic [3:0] chain_in_frame = '0;
+  logic [47:0] chain_in_data = '0;
   logic chain_out_valid;
   logic chain_out_ready = 1'b0;
   logic chain_out_last;
@@ -47,7 +53,6 @@ module pkd_pair_tb;
   logic [47:0] chain_out_data;
   logic [15:0] scan_out;
 
-  // The copy above u_upper is idle, so its chain in is tied off.
   pkd_pair dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -58,11 +63,11 @@ module pkd_pair_tb;
     .coord_valid(coord_valid),
     .coord_ready(coord_ready),
     .coord_data(coord_data),
-    .chain_in_valid(1'b0),
+    .chain_in_valid(chain_in_valid),
     .chain_in_ready(chain_in_ready),
-    .chain_in_last(1'b0),
-    .chain_in_frame(4'h0),
-    .chain_in_data(48'h0),
+    .chain_in_last(chain_in_last),
+    .chain_in_frame(chain_in_frame),
+    .chain_in_data(chain_in_data),
     .chain_out_valid(chain_out_valid),
     .chain_out_ready(chain_out_ready),
     .chain_out_last(chain_out_last),
@@ -91,12 +96,15 @@ module pkd_pair_tb;
   item_t items[$];
   string set_names[$];
   int next_of[$];
-  int head[5];
-  int tail[5];
-  logic wait_armed[5];
-  int wait_release[5];
+  int head[STREAMS];
+  int tail[STREAMS];
+  logic wait_armed[STREAMS];
+  int wait_release[STREAMS];
   int count[4];
   int out_count = 0;
+  int up_count = 0;
+  int up_held = 0;
+  logic upstream_driven = 1'b0;
   int edge_count = 0;
   int errors = 0;
 
@@ -110,6 +118,7 @@ module pkd_pair_tb;
   // parameters from the case file
   int gap_map[COPIES];
   int gap_coord[COPIES];
+  int gap_up = 0;
   int stall_out = 0;
   int map_interval = 1;
   int watchdog = 200000;
@@ -148,13 +157,14 @@ module pkd_pair_tb;
   // case file
   //   P name value          setting before the first edge (S: in turn, on the control stream)
   //   M copy addr data      map word              C copy word        coordinate word
+  //   U frame last data     word of the list from above, into u_upper's chain in
   //   R copy cycles         reset of one copy (control stream)
   //   W stream map0 coord0 map1 coord1 out resets0 resets1 delay
   //                         hold a stream until the transfer and reset counts reach these
   //   E frame kind label    an expected list of u_lower, followed by K lines X data
-  // Streams are 0 map and 1 coordinate of u_upper, 2 map and 3 coordinate of u_lower, 4 control. Numbers in M, C,
-  // E and X are hex. An E of kind 0 may be lost to a reset, kind 1 must match, and a run of kind 2 lines with one
-  // frame lists the outcomes of a list cut by a reset above, any one of which must match.
+  // Streams are 0 map and 1 coordinate of u_upper, 2 map and 3 coordinate of u_lower, 4 control and 5 upstream.
+  // Numbers in M, C, U, E and X are hex. An E of kind 0 may be lost to a reset, kind 1 must match, and a run of
+  // kind 2 lines with one frame lists the outcomes of a list cut by a reset above, any one of which must match.
   function automatic void append(int stream, item_t item);
     items.push_back(item);
     next_of.push_back(-1);
@@ -172,6 +182,7 @@ module pkd_pair_tb;
       "gap_map1": gap_map[LOWER] = value;
       "gap_coord0": gap_coord[UPPER] = value;
       "gap_coord1": gap_coord[LOWER] = value;
+      "gap_up": gap_up = value;
       "stall_out": stall_out = value;
       "map_interval": map_interval = value;
       "watchdog": watchdog = value;
@@ -194,6 +205,7 @@ module pkd_pair_tb;
     int need[NEEDS + 2];
     logic [63:0] a;
     logic [63:0] b;
+    logic [63:0] c;
     int fields;
     int wanted;
     int line_number = 0;
@@ -227,6 +239,15 @@ module pkd_pair_tb;
           item.kind = DATA;
           item.a = a;
           stream = 2 * copy + 1;
+        end
+        "U": begin
+          wanted = 3;
+          fields = $sscanf(rest, "%h %h %h", a, b, c);
+          item.kind = DATA;
+          item.a = 64'({a[3:0], b[0]});
+          item.b = c;
+          stream = UP;
+          upstream_driven = 1'b1;
         end
         "R": begin
           wanted = 2;
@@ -281,7 +302,7 @@ module pkd_pair_tb;
         end
       endcase
 
-      if (fields != wanted || stream < 0 || stream > CONTROL || copy < 0 || copy >= COPIES) begin
+      if (fields != wanted || stream < 0 || stream >= STREAMS || copy < 0 || copy >= COPIES) begin
         fail($sformatf("%s line %0d: cannot read '%s'", path, line_number, line));
         break;
       end
@@ -434,10 +455,10 @@ module pkd_pair_tb;
   endfunction
 
   function automatic void report_pending();
-    for (int s = 0; s <= CONTROL; s++)
+    for (int s = 0; s < STREAMS; s++)
       if (head[s] >= 0)
-        $display("  stream %0d stopped at item %0d (kind %s), counts %0d %0d %0d %0d out %0d", s, head[s],
-                 items[head[s]].kind.name(), count[0], count[1], count[2], count[3], out_count);
+        $display("  stream %0d stopped at item %0d (kind %s), counts %0d %0d %0d %0d up %0d out %0d", s, head[s],
+                 items[head[s]].kind.name(), count[0], count[1], count[2], count[3], up_count, out_count);
     for (int e = 0; e < expected_frame.size(); e++)
       if (expected_kind[e] != OPTIONAL && !expected_done[e])
         $display("  list %0d of frame %0d never arrived", e, expected_frame[e]);
@@ -459,6 +480,8 @@ module pkd_pair_tb;
       fail("no list was checked");
     $display("lists checked %0d (%0d cut), not checked %0d, cycles %0d", lists_checked, lists_cut, lists_optional,
              edge_count);
+    if (upstream_driven)
+      $display("upstream words %0d, held %0d cycles with chain_in_ready low", up_count, up_held);
     $display("FIGURE cycles %0d", edge_count);
     if (errors == 0)
       $display("BENCH PASS");
@@ -469,7 +492,7 @@ module pkd_pair_tb;
 
   initial begin
     string path;
-    for (int s = 0; s <= CONTROL; s++) begin
+    for (int s = 0; s < STREAMS; s++) begin
       head[s] = -1;
       tail[s] = -1;
       wait_armed[s] = 1'b0;
@@ -513,6 +536,7 @@ module pkd_pair_tb;
   always @(posedge clk) begin
     logic [1:0] map_fire;
     logic [1:0] coord_fire;
+    logic up_fire;
     logic out_fire;
     logic [52:0] out_word;
     logic [2:0] handshake;
@@ -522,6 +546,7 @@ module pkd_pair_tb;
     edge_count++;
     map_fire = map_valid & map_ready;
     coord_fire = coord_valid & coord_ready;
+    up_fire = chain_in_valid && chain_in_ready;
     out_fire = chain_out_valid && chain_out_ready;
     out_word = {chain_out_last, chain_out_frame, chain_out_data};
 
@@ -549,6 +574,8 @@ module pkd_pair_tb;
         end
         map_fire[copy] = 1'b0;
         coord_fire[copy] = 1'b0;
+        if (copy == UPPER)
+          up_fire = 1'b0;
         if (copy == LOWER)
           out_fire = 1'b0;
       end
@@ -594,6 +621,12 @@ module pkd_pair_tb;
         count[2 * copy + 1]++;
         pop(2 * copy + 1);
       end
+    end
+    if (up_fire) begin
+      up_count++;
+      pop(UP);
+    end else if (chain_in_valid && outputs_known[UPPER] && !in_reset_window(UPPER, edge_count)) begin
+      up_held++;
     end
     if (out_fire) begin
       out_count++;
@@ -655,6 +688,26 @@ module pkd_pair_tb;
       end
     end
 
+    // the copy above u_upper
+    // Only runs with upstream words draw numbers here. Verilator calls $urandom even when the left side of && is
+    // false, and the other runs keep their gaps and stalls this way.
+    if (upstream_driven) begin
+      offer = streams_open[UPPER] && advance(UP);
+      if (chain_in_valid && !up_fire) begin
+        chain_in_valid <= 1'b1;
+      end else if (offer && ($urandom % 100) >= gap_up) begin
+        chain_in_valid <= 1'b1;
+        chain_in_frame <= items[head[UP]].a[4:1];
+        chain_in_last <= items[head[UP]].a[0];
+        chain_in_data <= items[head[UP]].b[47:0];
+      end else begin
+        chain_in_valid <= 1'b0;
+        chain_in_frame <= 4'($urandom);
+        chain_in_last <= 1'($urandom);
+        chain_in_data <= {16'($urandom), 32'($urandom)};
+      end
+    end
+
     // consumer below u_lower
     chain_out_ready <= ($urandom % 100) >= stall_out;
 
@@ -668,8 +721,9 @@ module pkd_pair_tb;
       report_pending();
       finish_run();
     end
-    if (head[0] < 0 && head[1] < 0 && head[2] < 0 && head[3] < 0 && head[CONTROL] < 0 && map_valid == 2'b00
-        && coord_valid == 2'b00 && !reset_driving[UPPER] && !reset_driving[LOWER] && !lists_pending()) begin
+    if (head[0] < 0 && head[1] < 0 && head[2] < 0 && head[3] < 0 && head[CONTROL] < 0 && head[UP] < 0
+        && map_valid == 2'b00 && coord_valid == 2'b00 && !chain_in_valid && !reset_driving[UPPER]
+        && !reset_driving[LOWER] && !lists_pending()) begin
       if (quiet_since < 0)
         quiet_since = edge_count;
       if (out_fire)
