@@ -13,6 +13,7 @@ module pkd_pair_tb;
   localparam int NEEDS = 7;
   localparam int ERROR_LIMIT = 5;
   localparam int RESET_LEAD = 3;
+  localparam int POWER_UP = 4;
   localparam int RESET_LAG = 2;
 
   // expected list kinds
@@ -33,7 +34,9 @@ module pkd_pair_tb;
 
   // ports
   logic clk = 1'b0;
-  logic [1:0] rst_n = 2'b00;
+  // Reset is asserted a few edges after power-up. In a two-state simulation a reset synchronizer that powers up at
+  // 0 would otherwise never give its flops an edge, and those on gated clocks would keep their power-up values.
+  logic [1:0] rst_n = 2'b11;
   logic [1:0] map_valid = 2'b00;
   logic [1:0] map_ready;
   logic [23:0] map_addr = '0;
@@ -506,7 +509,7 @@ module pkd_pair_tb;
       low_edge[copy] = 0;
       high_edge[copy] = -100;
       reset_seen[copy] = 1'b0;
-      previous_rst[copy] = 1'b0;
+      previous_rst[copy] = 1'b1;
       streams_open[copy] = 1'b0;
       outputs_known[copy] = 1'b0;
       resets_done[copy] = 0;
@@ -528,7 +531,7 @@ module pkd_pair_tb;
     $display("%s: %0d items, %0d expected lists, period %0.3f ns", test_name, items.size(), expected_frame.size(),
              period_ns);
     for (int copy = 0; copy < COPIES; copy++)
-      reset_release_at[copy] = initial_reset;
+      reset_release_at[copy] = POWER_UP + initial_reset;
   end
 
   // The bench samples every port at the rising edge and drives its own inputs with nonblocking assignments, so
@@ -654,7 +657,7 @@ module pkd_pair_tb;
       if (reset_driving[copy] && edge_count >= reset_release_at[copy]) begin
         reset_driving[copy] = 1'b0;
         rst_n[copy] <= 1'b1;
-      end else if (reset_driving[copy]) begin
+      end else if (reset_driving[copy] && edge_count >= POWER_UP) begin
         rst_n[copy] <= 1'b0;
       end
     end

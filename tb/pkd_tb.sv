@@ -9,6 +9,7 @@ module pkd_tb;
   localparam int UP = 2;
   localparam int CONTROL = 3;
   localparam int ERROR_LIMIT = 5;
+  localparam int POWER_UP = 4;
 
   // marks on coordinate words, as model/gen_cases.py writes them
   localparam int IDLE_FIRST = 1;
@@ -38,7 +39,9 @@ module pkd_tb;
 
   // ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  // Reset is asserted a few edges after power-up. In a two-state simulation a reset synchronizer that powers up at
+  // 0 would otherwise never give its flops an edge, and those on gated clocks would keep their power-up values.
+  logic rst_n = 1'b1;
   logic map_valid = 1'b0;
   logic map_ready;
   logic [11:0] map_addr = '0;
@@ -138,7 +141,7 @@ module pkd_tb;
   int low_edge = 0;
   int high_edge = -100;
   logic reset_seen = 1'b0;
-  logic previous_rst = 1'b0;
+  logic previous_rst = 1'b1;
   logic streams_open = 1'b0;
   logic outputs_known = 1'b0;
   int reset_lead = 3;
@@ -526,7 +529,7 @@ module pkd_tb;
     void'($urandom(seed));
     $display("%s: %0d items, %0d expected lists, period %0.3f ns", test_name, items.size(), expected_frame.size(),
              period_ns);
-    reset_release_at = initial_reset;
+    reset_release_at = POWER_UP + initial_reset;
   end
 
   // The bench samples every port at the rising edge and drives its own inputs with nonblocking assignments, so
@@ -670,7 +673,7 @@ module pkd_tb;
     if (reset_driving && edge_count >= reset_release_at) begin
       reset_driving = 1'b0;
       rst_n <= 1'b1;
-    end else if (reset_driving) begin
+    end else if (reset_driving && edge_count >= POWER_UP) begin
       rst_n <= 1'b0;
     end
 
