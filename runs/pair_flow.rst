@@ -174,3 +174,6 @@ drop, which with the copies' power unknown only covers the top's own 0.28 mW. Th
 
 No other marker of any DRC rule, extra rules included, was found at this level. LVS of the test top did not run
 past the missing evidence for ``pkd``.
+
+Each of these misses was later mended, and the test top's whole run on the rebuilt views passes
+(:doc:`signoff_pair`).

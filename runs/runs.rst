@@ -101,6 +101,34 @@ DRC the detailed router's markers.
      - 0
      - 864,781
 
+Runs of pkd_pair
+----------------
+
+The test top is timed by ``pkd``'s views, so its WNS is that of its ports. Hold is the worst over the corners that
+the record gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - views from
+     - result
+     - WNS (ns)
+     - hold WNS (ns)
+     - DRC
+   * - first whole sign-off run (:doc:`pair_flow`)
+     - ``pkd`` after its first ECO round, ``test_mode`` free
+     - ``SIGNOFF FAIL``, 21 passed
+     - -0.966
+     - +0.341 (slow)
+     - 8,192 inside the kit SRAMs
+   * - whole sign-off run after ``pkd`` passes (:doc:`signoff_pair`)
+     - ``pkd`` of flow 899b512, ``test_mode`` at 0, the hop's edges
+     - ``SIGNOFF PASS``, 29 passed
+     - +0.274
+     - +0.105
+     - 0
+
 RTL freeze is declared at the RTL of commit 7579c5f: the passing sign-off run of ``pkd`` calls for no RTL change. From
 then on an RTL change needs a reason from a report, a review row or a failing test.
 

@@ -1,5 +1,5 @@
 name,figure,value
-pkd,bench_cycles,16796
+pkd,bench_cycles,16800
 pkd,bench_idle_cells_per_cycle,1
 pkd,bench_latency_cycles,14
 pkd,bench_loaded_cells_per_cycle,0.939
@@ -10,12 +10,12 @@ pkd,excepted_endpoints,0
 pkd,exceptions,4
 pkd,hold_slack_ns,0.035349
 pkd,period_ns,8.333
-pkd,power_mw,15.0748
+pkd,power_mw,15.0759
 pkd,setup_slack_ns,0.010696
 pkd,synth_cells,41239
 pkd,timed_endpoints,36864
 pkd,wire_length_um,2.50644e+06
-pkd_pair,bench_cycles,25016
+pkd_pair,bench_cycles,25020
 pkd_pair,cell_area_um2,4145.9
 pkd_pair,core_area_um2,6.79391e+06
 pkd_pair,die_area_um2,6.88184e+06
@@ -23,7 +23,7 @@ pkd_pair,excepted_endpoints,0
 pkd_pair,exceptions,4
 pkd_pair,hold_slack_ns,0.105135
 pkd_pair,period_ns,8.333
-pkd_pair,power_mw,30.4319
+pkd_pair,power_mw,30.4343
 pkd_pair,setup_slack_ns,0.27448
 pkd_pair,synth_cells,0
 pkd_pair,timed_endpoints,650

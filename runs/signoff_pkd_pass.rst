@@ -31,5 +31,18 @@ Worst paths in ``func`` (``build/signoff/pkd/timing/func/*/setup.rpt`` and ``hol
 
 Layout: ``runs/pkd_routed.png``.
 
+Rebuilt from an empty ``build/``
+--------------------------------
+
+``make final views`` rebuilt ``pkd`` from synthesis with the same flow, and the routed database came out as before
+(after the ECO round: setup +0.010 ns and hold +0.096 ns at slow, hold +0.035 ns at fast, cell area 864,781 um2). The
+whole run then passed again with the same 29 checks. Both benches now assert reset four edges after power-up
+(:doc:`signoff_pair`), and ``make signoff RECORD=1`` on commit ea0f354, which wrote ``runs/signoff.csv``, gives:
+
+.. code-block:: text
+
+   figures: bench_cycles=16800 ... power_mw=15.076 period_ns=8.333 setup_slack_ns=0.010696 hold_slack_ns=0.035349
+   SIGNOFF PASS pkd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 What to try next: the insertion loop has 11 ps to spare at slow. A register stage on the insert flag ahead of the
 entry gates, or entry gates placed beside their banks' insert logic, would give margin before the next RTL change.

@@ -15,10 +15,10 @@ at the south edge over the gap in each SRAM row.
 ## Targets and results
 
 The placed figures come from a clean clone of commit 8fef36b (RTL of e8a9ea3) run by `.ci/run`, with timing after
-detailed placement, an ideal clock and placement parasitics. The routed figures come from the whole sign-off run that
-passes, `make signoff_pkd RECORD=1` on the flow of commit 899b512 and the RTL of 7579c5f
-([runs/signoff_pkd_pass.rst](runs/signoff_pkd_pass.rst)); its figures are in `runs/signoff.csv`. The model check
-figures come from `make pair_flat pair_models` on the views of that commit. Timing is at the slow corner (1.08 V,
+detailed placement, an ideal clock and placement parasitics. The routed, sign-off and model check figures come from
+`make signoff RECORD=1` on commit ea0f354 (flow of 899b512, RTL of 7579c5f), after `pkd` and `pkd_pair` were rebuilt
+from an empty `build/` ([runs/signoff_pkd_pass.rst](runs/signoff_pkd_pass.rst),
+[runs/signoff_pair.rst](runs/signoff_pair.rst)). Sign-off's figures are in `runs/signoff.csv`. Timing is at the slow corner (1.08 V,
 125 C) in `func` unless the row says otherwise, with scan flops, clock gates, 5% derates and 0.25 ns setup uncertainty
 in.
 
@@ -44,33 +44,33 @@ in.
 | scan shift through eight chains | every chain shifts its pattern | pass, 877 to 878 flops a chain | `make scan_shift` |
 | four-state reset | no control output unknown after reset | pass | `make four_state` |
 | Liberty views against flat timing | within 3% on every chain hop, without derates | pass at slow, typical and fast; worst +2.68% (`hop_data[40]` hold, slow) | `make pair_models` |
+| test top `pkd_pair`, every check in both modes | SIGNOFF PASS | pass, 29 checks; setup +0.274 ns, hold +0.105 ns at its ports; 27 of 30 mutants | `make pair_signoff` |
 
 ## Status
 
-`pkd` is signed off: its whole sign-off run gives SIGNOFF PASS on the GDS (commit 899b512), with DRC, LVS, setup, hold,
-electrical, IR drop at the chip's feed points, equivalence and the gate-level bench among its checks. RTL freeze is
-declared at the RTL of commit 7579c5f, which no run since has called to change; from now on an RTL change needs a
-reason from a report, a review row or a failing test. The outline is fixed at 1,845.60 x 1,160.46 um (`doc/spec.rst`).
-
-The hand-off views are written with `test_mode` at 0 and the hop's rise and fall edges at each corner, and pass the
-model check at all three corners. The test top `pkd_pair` is rebuilt to GDS on them. Its whole sign-off run on these
-views was started and had not finished when this commit was made, so the test top's items from its first run stay
-open in `signoff/pending`, each saying what has changed since.
+Both levels are signed off. `make signoff RECORD=1` on commit ea0f354 gives SIGNOFF PASS for `pkd` (29 checks) and for
+the test top `pkd_pair` (29 checks), on GDS in both modes, and the project's own checks in that target pass with it.
+RTL freeze is declared at the RTL of commit 7579c5f; from then on an RTL change needs a reason from a report, a review
+row or a failing test, and none has been made. The outline is fixed at 1,845.60 x 1,160.46 um (`doc/spec.rst`).
+`signoff/pending` is empty.
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the
 floorplan and integration notes, the reference model, the RTL of every unit at full size, the testbenches of both
-levels, the constraints of both modes, the flow from synthesis to GDS with its ECO stage and views, the project's own
-checks (floorplan and scan, port resets, clock tree, scan shift, four-state reset, flat timing and model check), the
-sign-off of `pkd` with its record, and RTL freeze.
+levels, the constraints of both modes, the flow from synthesis to GDS with its ECO stage, the hand-off views and the
+test top, the project's own checks (floorplan and scan, port resets, clock tree, scan shift, four-state reset, flat
+timing and model check), the sign-off of both levels with their records, and RTL freeze.
 
-Open: the test top's whole sign-off run on the current views and its record in `runs/signoff.csv`, and the items in
-`signoff/pending` (among them a `tool:` row for DRC markers on the kit SRAM's own pins inside `pkd`'s GDS). The model
-check passes with a thin margin (2.68%): one rise and one fall transition a corner stand for hops whose edges spread
-from 0.45 to 0.82 ns (rise, slow), and a per-pin table or a uniform chain output driver would tighten it.
+Open: no sign-off item. The model check passes with a thin margin (2.68% against 3%): one rise and one fall
+transition a corner stand for hop edges that spread from 0.45 to 0.82 ns (rise, slow), and a per-pin table or a
+uniform chain output driver would tighten it. Setup in `pkd` has 11 ps to spare on the list's insertion loop.
 
-Known weaknesses: two mutants of `pkd` survive the bench. One inverts a bank-full term of the map port's ready, which
+Known weaknesses: two mutants of `pkd` survive its bench. One inverts a bank-full term of the map port's ready, which
 only costs a cycle of `map_ready` because the interface does not bound how soon the port is ready again. The other
-changes a divider quotient of 128 into 127, which both round to an offset of 64, so no input can show it.
+changes a divider quotient of 128 into 127, which both round to an offset of 64, so no input can show it. At the test
+top three mutants on `scan_in` survive, because the RTL ties `scan_out` to 0; the scan chains are tested on the
+netlist by `make scan_shift`. The benches assert reset four edges after power-up, because a two-state simulator does
+not apply an asynchronous reset that is low from time zero (see [runs/signoff_pair.rst](runs/signoff_pair.rst)); a
+power-up with reset already low is therefore not simulated.
 
 ## Tools
 
@@ -85,8 +85,10 @@ The test command is `make ci`. It runs the model's tests, checks that the commit
 writes, lints the RTL, runs the unit benches, runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants`
 checks, runs the flow through detailed placement with the floorplan and scan check and the port-reset check (each also
 seen to fail on a spoiled copy), and runs sign-off's early checks on the placed `pkd` and the synthesized `pkd_pair`.
-It takes about ten minutes on 15 cores. `make signoff_pkd` runs the whole sign-off of `pkd` on the routed database,
-and `mk/pair.mk` holds the test top's stages.
+It takes about ten minutes on 15 cores. `make signoff` rebuilds both levels to GDS, runs sign-off on each and the
+project's own checks, and takes about an hour and a half on 15 cores from an empty `build/` (`RECORD=1` writes
+`runs/signoff.csv`). `make signoff_pkd` runs the whole sign-off of `pkd` on the routed database, and `mk/pair.mk`
+holds the test top's stages.
 
 | command | result |
 |---|---|
