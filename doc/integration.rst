@@ -173,7 +173,7 @@ Hand-off views
 
 Each Liberty file is written in an OpenROAD session with only its own corner loaded, because with several corners
 loaded every model takes the slow corner's clock-to-output. The constraints are read without their driving
-cells, which ``write_timing_model`` would count into every arc. The views of this commit are still written in the
-flow's own mode with ``scan_en`` and ``test_mode`` free and with ideal edges at the chain inputs, which the
-specification (Hand-off views) no longer allows: the model check fails on them, as ``signoff/pending`` records. The models include ``pkd``'s clock tree: each arc
-counts from the ``clk`` pin.
+cells, which ``write_timing_model`` would count into every arc. They are written with ``test_mode`` at 0 and
+``scan_en`` free, and the chain inputs and ``chain_out_ready`` carry the rise and fall edges of a 1.2 mm hop, as the
+specification (Hand-off views) states. On the test top the models agree with flat timing to within 2.68% on every
+chain hop at slow, typical and fast (``make pair_models`` within ``make signoff`` on commit ea0f354). The models include ``pkd``'s clock tree: each arc counts from the ``clk`` pin.
