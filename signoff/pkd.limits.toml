@@ -67,3 +67,9 @@ min = 0.5
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# the outline fixed at RTL freeze: 1,845.60 x 1,160.46 um, from 52% starting utilization of the area left
+# by the SRAMs and their halos, at 1.6 : 1
+[[goal]]
+figure = "die_area_um2"
+max = 2141745
