@@ -190,6 +190,73 @@ first map word after a reset never waits.
 The integrator must finish writing a frame before the frame's first coordinate word arrives. The block cannot check
 this.
 
+Map ready
+~~~~~~~~~
+
+``map_ready`` comes from a register, so its value in a cycle follows from the state at the start of that cycle. Below,
+the value *at edge n* is the one that edge n samples, and it depends on the state just after edge n − 1. Outside reset
+the word in the port register sets it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - port register at the start of the cycle
+     - ``map_ready``
+     - the word in the port register
+   * - empty
+     - high
+     - none
+   * - a word whose buffer is locked
+     - low
+     - stays
+   * - a word whose buffer is not locked, for a bank whose write buffer holds four words
+     - low
+     - moves into the write buffer
+   * - a word whose buffer is not locked, for a bank whose write buffer holds fewer than four words
+     - high
+     - moves into the write buffer
+
+A word's buffer is locked when the word switches to a buffer in use, as described above, and the word is not the first
+since reset. A word taken at edge n is in the port register in the cycle after it, and it moves on in that cycle unless
+its buffer is locked. A full write buffer always writes its oldest word in that cycle, because the bank's read then
+waits (see the meeting points below), so the word finds room. A full write buffer therefore costs exactly one cycle of
+``map_ready`` low, and a word stays in the port register longer only while its buffer is locked.
+
+A lock ends at the end of the cycle after the one in which the gather issues the buffer's end-of-frame word. An
+end-of-frame word taken at the coordinate port at edge e that finds no other cell or end-of-frame word in the block
+(every earlier frame's list has started to drain, and no cell has been sent since) is issued in the cycle that ends at
+edge e + 2, so the lock ends at edge e + 3. A word waiting for that lock sees ``map_ready`` low through edge e + 3 and
+high at edge e + 4, unless its bank's write buffer is full. Cells not yet issued, or a result queue without a free
+slot, delay the end of frame and the lock by the same number of cycles.
+
+For example, frame 0 is written into buffer 0 and frame 1 into buffer 1, and frame 2's first word, for buffer 0, is
+taken at edge 5. Frame 0's end-of-frame word is taken at edge 7 with the block empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - edge
+     - ``map_ready``
+     - port register
+   * - 5
+     - high
+     - frame 1's last word moves on, and frame 2's first word is taken
+   * - 6 to 9
+     - low
+     - frame 2's first word waits for the lock of buffer 0
+   * - 10
+     - low
+     - the lock of buffer 0 ends at this edge (7 + 3)
+   * - 11
+     - high
+     - frame 2's first word moves on, and its second word is taken
+
+In the same way, when every word goes to one bank and the gather reads that bank in every cycle, the fifth word finds
+four words buffered. ``map_ready`` is then low at the next edge, the word moves on while the write buffer writes, and
+``map_ready`` is high again at the edge after.
+
 Meeting points
 ~~~~~~~~~~~~~~
 

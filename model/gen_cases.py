@@ -342,6 +342,21 @@ def frame_switch(seed):
     case.eof(3)
     case.cells(0, cells[2])
     case.eof(4)
+
+    case.comment("frame 5 in buffer 1 has no flagged cells, frame 6 goes to buffer 0, and frame 7's first word waits")
+    case.comment("for frame 5's end of frame, which comes with the block empty, so map_ready rises at a known edge")
+    tiles = [Tile(rng) for _ in range(3)]
+    cells = [scattered_peaks(case, tile, 6) for tile in tiles[1:]]
+    case.write_tile(1, tiles[0], [(30, 30)])
+    case.write_tile(0, tiles[1], cells[0])
+    written = case.count["map"]
+    case.write_tile(1, tiles[2], cells[1])
+    case.wait("coord", map=written, out=case.drained_words(), delay=20)
+    case.eof(5)
+    case.cells(0, cells[0], wait_map=False)
+    case.eof(6)
+    case.cells(1, cells[1])
+    case.eof(7)
     return case
 
 

@@ -170,6 +170,69 @@ class MapMemory:
         return (word >> 16) & 0xFFFF if doppler & 1 else word & 0xFFFF
 
 
+# Map port, cycle by cycle
+
+BANKS = 8
+WRITE_BUFFER_DEPTH = 4
+
+
+def bank_of_addr(addr12):
+    return bank_of((addr12 >> 5) & 0x3F, addr12 & 0x1F)
+
+
+class MapPort:
+    """The map port register, the buffer locks and the fill of each bank's write buffer, stepped once a cycle."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.held = None
+        self.first_word = True
+        self.last_buffer = 0
+        self.in_use = [False, False]
+        self.buffered = [0] * BANKS
+
+    def locked(self, buffer):
+        return not self.first_word and buffer != self.last_buffer and self.in_use[buffer]
+
+    def ready(self):
+        if self.held is None:
+            return True
+        return not self.locked(self.held >> 11) and self.buffered[bank_of_addr(self.held)] < WRITE_BUFFER_DEPTH
+
+    def cycle(self, valid=False, address=0, reads=0, release=None):
+        """One cycle: map_ready from the state at its start, then the state at its end.
+
+        reads is the mask of banks that the gather reads in the cycle, and release the buffer whose end-of-frame word
+        stands in the gather's issue register.
+        """
+        ready = self.ready()
+        for bank in range(BANKS):
+            if reads >> bank & 1 and self.buffered[bank] == WRITE_BUFFER_DEPTH:
+                raise ValueError(f"bank {bank} is read while its write buffer is full")
+
+        # A full write buffer always writes, so an unlocked word always finds room.
+        moving = self.held is not None and not self.locked(self.held >> 11)
+
+        for bank in range(BANKS):
+            if self.buffered[bank] and not reads >> bank & 1:
+                self.buffered[bank] -= 1
+
+        if release is not None:
+            self.in_use[release] = False
+        if moving:
+            buffer = self.held >> 11
+            self.buffered[bank_of_addr(self.held)] += 1
+            self.in_use[buffer] = True
+            self.last_buffer = buffer
+            self.first_word = False
+            self.held = None
+        if valid and ready:
+            self.held = address
+        return ready
+
+
 # Peak test and interpolation
 
 def window(mem, buffer, r, c):

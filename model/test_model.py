@@ -312,6 +312,77 @@ def test_neighbourhood_uses_six_banks():
             expect(len(banks), 6, f"banks of cell {r},{c}")
 
 
+# Map port
+
+def offer_words(port, words, cycles, reads=lambda port: 0, releases=None):
+    """Offers the words in order, one a cycle until taken. Returns map_ready of each cycle, cycle 1 first."""
+    readies = []
+    waiting = list(words)
+    for cycle in range(1, cycles + 1):
+        valid = bool(waiting)
+        ready = port.cycle(valid, waiting[0] if valid else 0, reads(port), (releases or {}).get(cycle))
+        if valid and ready:
+            waiting.pop(0)
+        readies.append(ready)
+    return readies
+
+
+def test_map_ready_table():
+    port = m.MapPort()
+    expect(port.ready(), True, "empty port register")
+
+    port.held = m.addr(1, 4, 6)
+    expect(port.ready(), True, "first word after reset")
+    port.first_word = False
+    port.last_buffer = 0
+    port.in_use = [True, True]
+    expect(port.ready(), False, "word switching to a buffer in use")
+    port.in_use[1] = False
+    expect(port.ready(), True, "word switching to a free buffer")
+    port.buffered[m.bank_of_addr(port.held)] = 4
+    expect(port.ready(), False, "free buffer, full write buffer")
+    port.buffered[m.bank_of_addr(port.held)] = 3
+    expect(port.ready(), True, "free buffer, three words buffered")
+    port.in_use[1] = True
+    port.last_buffer = 1
+    expect(port.ready(), True, "word for the buffer being written")
+
+
+def test_map_ready_one_word_a_cycle():
+    port = m.MapPort()
+    words = [m.addr(0, r, p) for r in range(4) for p in range(m.PAIRS)]
+    expect(offer_words(port, words, len(words)), [True] * len(words), "map_ready")
+    expect(port.held, words[-1], "last word in the port register")
+
+
+def test_map_ready_waits_for_the_lock():
+    # Frame 0 in buffer 0, frame 1 in buffer 1, then frame 2's first word for buffer 0. Frame 0's end of frame is
+    # taken at edge 7 with the block empty and stands in the issue register in cycle 10.
+    port = m.MapPort()
+    words = [m.addr(0, 1, 0), m.addr(0, 1, 1), m.addr(1, 1, 0), m.addr(1, 1, 1), m.addr(0, 5, 0), m.addr(0, 5, 1)]
+    readies = offer_words(port, words, 11, releases={10: 0})
+    expect(readies, [True] * 5 + [False] * 5 + [True], "map_ready")
+    expect(port.held, m.addr(0, 5, 1), "frame 2's second word in the port register")
+
+
+def test_map_ready_full_write_buffer_costs_one_cycle():
+    # Every word goes to bank 0, and the gather reads bank 0 in every cycle that its write buffer is not full.
+    port = m.MapPort()
+    words = [m.addr(0, 0, 2 * pair) for pair in range(16)]
+    readies = offer_words(port, words, 14, reads=lambda port: 1 if port.buffered[0] < 4 else 0)
+    expect(readies, [True] * 5 + [False, True, True] * 3, "map_ready")
+
+
+def test_map_port_refuses_a_read_of_a_full_bank():
+    port = m.MapPort()
+    port.buffered[3] = 4
+    try:
+        port.cycle(reads=1 << 3)
+    except ValueError:
+        return
+    raise AssertionError("a read of bank 3 with a full write buffer was accepted")
+
+
 def test_coordinate_words():
     expect(m.cell_word(1, 62, 63), 0x1FBF, "cell")
     expect(m.eof_word(5), 0x4005, "end of frame")

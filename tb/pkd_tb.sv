@@ -166,6 +166,37 @@ module pkd_tb;
   int map_last_edge = -100;
   int quiet_since = -1;
 
+  // map port, followed from the ports
+  localparam int FREE = 0;
+  localparam int USED = 1;
+  localparam int UNSURE = 2;
+  localparam int WRITE_BUFFER_DEPTH = 4;
+
+  typedef struct {
+    logic eof;
+    logic [3:0] frame;
+    logic [7:0] banks;
+    int taken;
+    logic exact;
+  } token_t;
+
+  token_t tokens[$];
+  int tokens_issued = 0;
+  int reads_possible[8];
+  int write_bound[8];
+  logic port_held = 1'b0;
+  logic port_unsure = 1'b0;
+  logic [11:0] port_addr = '0;
+  logic first_word = 1'b1;
+  logic last_buffer = 1'b0;
+  int buffer_use[2];
+  int buffer_moved[2];
+  int exact_taken[2];
+  logic [3:0] exact_frame[2];
+  int ready_judged = 0;
+  int ready_open = 0;
+  int releases_exact = 0;
+
   function automatic void fail(string text);
     errors++;
     $display("BENCH FAIL: %s: edge %0d: %s", test_name, edge_count, text);
@@ -485,6 +516,224 @@ module pkd_tb;
     return at >= low_edge + reset_lead;
   endfunction
 
+  // map_ready rule
+  //
+  // The port register, the buffer locks and a bound on each write buffer's fill are followed from the ports. Two
+  // events are hidden: when the gather issues an end-of-frame word, and which banks it reads. A cycle whose
+  // map_ready hangs on them is left open. A cell or end of frame stays in tokens until its list is seen draining,
+  // which shows that it has left the result queue. An end of frame taken while tokens is empty goes straight
+  // through, so the lock it clears is judged at an exact edge.
+  function automatic void map_port_clear();
+    tokens.delete();
+    tokens_issued = 0;
+    for (int k = 0; k < 8; k++) begin
+      reads_possible[k] = 0;
+      write_bound[k] = 0;
+    end
+    port_held = 1'b0;
+    port_unsure = 1'b0;
+    first_word = 1'b1;
+    last_buffer = 1'b0;
+    for (int b = 0; b < 2; b++) begin
+      buffer_use[b] = FREE;
+      buffer_moved[b] = -100;
+      exact_taken[b] = -1;
+    end
+  endfunction
+
+  function automatic logic [7:0] banks_read(logic [5:0] range_bin);
+    logic [1:0] skipped = range_bin[1:0] + 2'd2;
+    logic [7:0] banks = 8'hFF;
+    banks[{skipped, 1'b0}] = 1'b0;
+    banks[{skipped, 1'b1}] = 1'b0;
+    return banks;
+  endfunction
+
+  // Tokens up to index last have issued. An end of frame among them released its buffer at an edge that is not
+  // known, so a buffer written since it could have been released is left unsure.
+  function automatic void tokens_issue(int last);
+    for (int i = tokens_issued; i <= last; i++) begin
+      if (tokens[i].eof) begin
+        if (buffer_use[tokens[i].frame[0]] != FREE)
+          buffer_use[tokens[i].frame[0]] = buffer_moved[tokens[i].frame[0]] >= tokens[i].taken + 3 ? UNSURE : FREE;
+      end else begin
+        for (int k = 0; k < 8; k++)
+          if (tokens[i].banks[k])
+            reads_possible[k]--;
+      end
+    end
+    if (last >= tokens_issued)
+      tokens_issued = last + 1;
+  endfunction
+
+  // A list that drains has taken its end of frame from the result queue, and every token before it.
+  function automatic void tokens_return(logic [3:0] frame);
+    int last = -1;
+    for (int i = 0; i < tokens.size(); i++) begin
+      if (tokens[i].eof && tokens[i].frame == frame) begin
+        last = i;
+        break;
+      end
+    end
+    if (last < 0)
+      return;
+    tokens_issue(last);
+    for (int i = 0; i <= last; i++)
+      void'(tokens.pop_front());
+    tokens_issued -= last + 1;
+  endfunction
+
+  // the oldest end of frame of the buffer that may have released it by this edge
+  function automatic int release_candidate(logic buffer, int at);
+    for (int i = tokens_issued; i < tokens.size(); i++)
+      if (tokens[i].eof && tokens[i].frame[0] == buffer)
+        return tokens[i].taken + 4 <= at ? i : -1;
+    return -1;
+  endfunction
+
+  // 0 free, 1 locked, UNSURE
+  function automatic int port_lock(int at);
+    logic buffer = port_addr[11];
+    if (first_word || buffer == last_buffer || buffer_use[buffer] == FREE)
+      return 0;
+    if (buffer_use[buffer] == UNSURE || release_candidate(buffer, at) >= 0)
+      return UNSURE;
+    return 1;
+  endfunction
+
+  function automatic string lock_text(logic buffer);
+    for (int i = tokens_issued; i < tokens.size(); i++)
+      if (tokens[i].eof && tokens[i].frame[0] == buffer)
+        return $sformatf("its end of frame %0d was taken at edge %0d, so the lock clears at edge %0d at the earliest",
+                         tokens[i].frame, tokens[i].taken, tokens[i].taken + 4);
+    return "no end of frame of that buffer has been taken";
+  endfunction
+
+  function automatic string unlock_text(logic buffer);
+    if (first_word)
+      return "it is the first word since reset";
+    if (buffer == last_buffer)
+      return "the word before it went to the same buffer";
+    if (exact_taken[buffer] >= 0)
+      return $sformatf("end of frame %0d, taken at edge %0d with the block empty, cleared the lock at edge %0d",
+                       exact_frame[buffer], exact_taken[buffer], exact_taken[buffer] + 3);
+    return "the buffer is not in use";
+  endfunction
+
+  function automatic void check_map_ready(logic map_fire, logic coord_fire);
+    int bank;
+    int lock = 0;
+    int expected;
+    logic full = 1'b0;
+    logic moved;
+    logic maybe;
+    string reason = "";
+
+    if (!outputs_known || in_reset_window(edge_count)) begin
+      map_port_clear();
+      return;
+    end
+
+    // A word that may have moved in the last cycle is still there if map_ready is low.
+    if (port_held && port_unsure && !map_ready)
+      port_unsure = 1'b0;
+
+    // expected value
+    bank = {port_addr[6:5], port_addr[0]};
+    if (!port_held) begin
+      expected = 1;
+      reason = "the port register is empty";
+    end else if (port_unsure) begin
+      expected = UNSURE;
+    end else begin
+      lock = port_lock(edge_count);
+      full = write_bound[bank] >= WRITE_BUFFER_DEPTH;
+      if (lock == 1) begin
+        expected = 0;
+        reason = $sformatf("word %03h waits for the lock of buffer %0d, and %s", port_addr, port_addr[11],
+                           lock_text(port_addr[11]));
+      end else if (lock == 0 && !full) begin
+        expected = 1;
+        reason = $sformatf("word %03h for buffer %0d is not locked (%s), and bank %0d's write buffer holds %s",
+                           port_addr, port_addr[11], unlock_text(port_addr[11]), bank,
+                           $sformatf("at most %0d words", write_bound[bank]));
+      end else begin
+        expected = UNSURE;
+      end
+    end
+
+    if (expected == UNSURE) begin
+      ready_open++;
+    end else begin
+      ready_judged++;
+      if (map_ready != expected[0])
+        fail($sformatf("map_ready is %b, expected %0d: %s", map_ready, expected, reason));
+    end
+
+    // releases seen at this edge
+    if (port_held && map_ready && (port_unsure || lock == UNSURE)) begin
+      int last = release_candidate(port_addr[11], edge_count);
+      if (last >= 0)
+        tokens_issue(last);
+      buffer_use[port_addr[11]] = FREE;
+    end
+    if (port_held && !map_ready && lock == UNSURE && !full && buffer_use[port_addr[11]] == UNSURE)
+      buffer_use[port_addr[11]] = USED;
+    if (chain_out_valid)
+      tokens_return(chain_out_frame);
+    if (tokens.size() > tokens_issued && tokens[tokens_issued].exact
+        && edge_count == tokens[tokens_issued].taken + 3) begin
+      logic buffer = tokens[tokens_issued].frame[0];
+      exact_taken[buffer] = tokens[tokens_issued].taken;
+      exact_frame[buffer] = tokens[tokens_issued].frame;
+      tokens_issue(tokens_issued);
+      buffer_use[buffer] = FREE;
+      releases_exact++;
+    end
+
+    // write buffers: a bank that no waiting cell reads writes a word
+    moved = port_held && (map_ready || lock == 0);
+    maybe = port_held && !moved && lock == UNSURE && full;
+    for (int k = 0; k < 8; k++)
+      if (reads_possible[k] == 0 && write_bound[k] > 0)
+        write_bound[k]--;
+    if ((moved || maybe) && write_bound[bank] < WRITE_BUFFER_DEPTH)
+      write_bound[bank]++;
+
+    // port register
+    if (moved) begin
+      buffer_use[port_addr[11]] = USED;
+      exact_taken[port_addr[11]] = -1;
+      buffer_moved[port_addr[11]] = edge_count;
+      last_buffer = port_addr[11];
+      first_word = 1'b0;
+      port_held = 1'b0;
+      port_unsure = 1'b0;
+    end else if (maybe) begin
+      buffer_moved[port_addr[11]] = edge_count;
+      port_unsure = 1'b1;
+    end
+    if (map_fire) begin
+      port_held = 1'b1;
+      port_unsure = 1'b0;
+      port_addr = map_addr;
+    end
+
+    // cells and ends of frame
+    if (coord_fire && !coord_data[15]) begin
+      token_t token;
+      token.eof = coord_data[14];
+      token.frame = coord_data[3:0];
+      token.banks = coord_data[14] ? 8'h00 : banks_read(coord_data[11:6]);
+      token.taken = edge_count;
+      token.exact = coord_data[14] && tokens.size() == 0;
+      for (int k = 0; k < 8; k++)
+        if (token.banks[k])
+          reads_possible[k]++;
+      tokens.push_back(token);
+    end
+  endfunction
+
   // the end of a run
   task automatic finish_run();
     if (need_figures != 0) begin
@@ -492,6 +741,8 @@ module pkd_tb;
         fail("the workload figures were not all measured");
     end
     $display("lists checked %0d, not checked %0d, cycles %0d", lists_checked, lists_optional, edge_count);
+    $display("map_ready judged at %0d edges, left open at %0d, %0d lock releases at a known edge", ready_judged,
+             ready_open, releases_exact);
     $display("FIGURE cycles %0d", edge_count);
     if (errors == 0)
       $display("BENCH PASS");
@@ -514,6 +765,7 @@ module pkd_tb;
     for (int m = 0; m < 16; m++)
       mark_seen[m] = 1'b0;
     expected_fill = 0;
+    map_port_clear();
 
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME given");
@@ -596,6 +848,8 @@ module pkd_tb;
         resets_done++;
       streams_open = 1'b1;
     end
+
+    check_map_ready(map_fire, coord_fire);
 
     // chain-out handshake: a word offered and not taken stays, unless the block is reset
     if (out_hold && !in_reset_window(edge_count)) begin
