@@ -154,24 +154,6 @@ $(B)/final.odb: $(B)/11_eco.odb
 $(B)/final.gds: $(B)/11_eco.gds
 	cp $< $@
 
-# ---------------------------------------------------------------------------
-# hand-off views
-
-V := $(B)/views
-VIEWS := $(V)/pkd.lef $(V)/pkd.gds $(V)/pkd.v $(V)/pkd.sdc $(foreach corner,slow typ fast,$(V)/pkd_$(corner).lib)
-.PHONY: views
-views: $(VIEWS)
-
-$(V)/pkd_%.lib: $(B)/final.odb flow/views.tcl $(OPENROAD_SCRIPTS)
-	$(call stage,views_$*,VIEW=timing CORNER=$* $(OPENROAD) flow/views.tcl)
-
-$(V)/pkd.lef $(V)/pkd.v $(V)/pkd.sdc &: $(B)/final.odb flow/views.tcl $(OPENROAD_SCRIPTS)
-	$(call stage,views_abstract,VIEW=abstract $(OPENROAD) flow/views.tcl)
-
-$(V)/pkd.gds: $(B)/final.gds
-	@mkdir -p $(V)
-	cp $< $@
-
 # What CI runs of the flow: placement, the floorplan and scan check with its spoiled copy, and sign-off's early run.
 .PHONY: flow_ci
 flow_ci: place check_floorplan check_floorplan_fault signoff_early
@@ -205,7 +187,8 @@ image_routed:
 # ---------------------------------------------------------------------------
 # simulation, the project's own checks and CI
 
-include mk/ci.mk
+include mk/ci.mk mk/integration.mk
+include mk/views.mk
 
 # ---------------------------------------------------------------------------
 # sign-off

@@ -41,7 +41,7 @@ ci: model_test cases-check lint list_unit interp_unit function pair_function flo
 signoff:
 	@status=0; \
 	for target in signoff_pkd check_floorplan check_clock_tree check_port_resets scan_shift four_state \
-	              views pair_signoff pair_flat pair_models; do \
+	              views check_lef_antenna pair_signoff pair_flat pair_models; do \
 	    echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; status=1; }; \
 	done; \
 	exit $$status
