@@ -7,8 +7,11 @@ range slice, and joins them by the chain: each copy's ``chain_out_*`` pins on it
 TopMetal1 straps. The abstract obstructs Metal1 to TopMetal1 over the whole macro outside the pins, so the chip
 crosses ``pkd`` on TopMetal2 only, which also carries its power straps.
 
-This note gives what the chip has to provide around each copy. The figures come from the RTL at ``LIST_DEPTH`` =
-24 and the routed database of ``make final``, and the views are rebuilt by ``make views``.
+This note gives what the chip has to provide around each copy. The design is the RTL at ``LIST_DEPTH`` = 24. Unless
+a table says otherwise, its figures come from the sign-off runs of ``pkd`` and of the test top ``pkd_pair`` on commit
+ea0f354 and from the routed databases that those runs signed off. ``make integration_figures`` gathers them from
+the last whole run into ``runs/integration_figures.rst``, and where that file names a later run than this note, its
+figures hold.
 
 Placement and the chain
 -----------------------
@@ -16,10 +19,7 @@ Placement and the chain
 Every copy is placed in R0, never mirrored or rotated, and all four share the same x origin. The chain pins of the
 north and south edges have the same order, layer, width and x positions, so a copy's ``chain_out_data[5]`` lies
 exactly under the next copy's ``chain_in_data[5]``. Each hop is then a straight north-south wire of the length of
-the gap between the copies, with no via and no jog. The plan leaves 1.2 mm between copies for the CFAR line
-buffers, which makes each hop wire about 200 fF. The chain ports' budgets (5.4 ns of the 8.333 ns period on each
-side) and the 200 fF load in the constraints assume that wire unbuffered. A longer gap or a buffer in the hop
-needs the budgets checked again.
+the gap between the copies, with no via and no jog.
 
 The head copy takes no upstream list, so its ``chain_in_valid`` is tied low and its ``chain_in_ready`` may stay
 open. The last copy's ``chain_out_*`` go to the list's reader, which drives ``chain_out_ready``.
@@ -62,9 +62,100 @@ table gives the layout for planning.
 The SRAM grid adds short TopMetal1 pieces of both nets at the outer edges of the SRAM rows (for example VDD at
 x = 17.42 and 1,836.86 um). They are part of the pins and can be left alone.
 
-The abstract carries no antenna data for the pins. The chip should put an ``sg13g2_antennanp`` beside each
-``pkd`` input on its side of the net, and beside each gate that a ``pkd`` output drives, before global routing,
-because its own antenna check cannot see the gate area inside the macro.
+Every signal pin of the abstract carries its antenna figures: the gate area behind an input, the diffusion area of
+an output's driver or of a diode on the pin's net, and the metal area inside the macro by layer. The chip's antenna
+check can therefore judge each net across the macro boundary.
+
+Clock
+-----
+
+``clk`` enters through a ``sg13g2_buf_16`` at the pin and a tree of about 1,850 buffers and 199 clock gates. The
+table gives the arrival of the rising edge at the 7,022 registers and the 8 SRAM clock pins, measured from the
+``clk`` pin on the extracted layout, midway between the early and late derated arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean at the registers (ns)
+     - earliest sink (ns)
+     - latest sink (ns)
+     - skew, SRAMs included (ns)
+   * - slow, 1.08 V, 125 C
+     - 1.656
+     - 1.261
+     - 1.784
+     - 0.523
+   * - typical, 1.20 V, 25 C
+     - 1.070
+     - 0.812
+     - 1.169
+     - 0.357
+   * - fast, 1.32 V, -40 C
+     - 0.739
+     - 0.565
+     - 0.818
+     - 0.253
+
+The earliest sinks are SRAM clock pins, which are clocked about 0.3 ns ahead of their read registers on purpose, and
+``u_list.local_insert`` is clocked about 0.3 ns ahead of the mean. Without the SRAMs the skew at slow is 0.436 ns. The
+limits are 2.7 ns of insertion delay and 0.6 ns of skew. Neither early group is seen at the ports: the 307 registers
+behind the ports lie within 0.150 ns of the mean at slow (0.108 ns at typical, 0.068 ns at fast).
+
+The chip must balance two things against these arrivals:
+
+* The registers that talk to ``pkd`` (the CFAR engine's coordinate output, the integrator's map writer) are balanced
+  against the mean arrival at ``pkd``'s registers, not against the ``clk`` pin. The port budgets of the constraints
+  count from that mean arrival.
+* Every copy has the same tree, so the four ``clk`` pins must be reached within the hop's hold margin of each other
+  (0.498 ns at fast, below in *Chain hops*), less the chip's own margin.
+
+The Liberty views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``, so a top timed with
+them sees the same latency. On the bench's sustained workload the clock network takes 51% of the macro's power
+(*Power* below).
+
+Reset
+-----
+
+``rst_n`` is active low and acts on the whole macro. In ``func`` it passes ``pkd_reset_sync``, three flip-flops on
+``clk`` without a reset of their own. The second stage clears the four handshake outputs (``map_ready``,
+``coord_ready``, ``chain_in_ready`` and ``chain_out_valid``) through their data inputs, and the third drives the
+asynchronous reset of every other register one cycle later. The macro therefore enters and leaves reset on clock
+edges, and ``rst_n`` may come from a source that is not synchronous to ``clk``. The outcome of a reset at the ports is
+specified in *Bharani-PKD interface*, Reset. With *a* the rising edge at which ``rst_n`` is first sampled low and *r*
+the edge at which it is first sampled high again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``test_mode`` low (``func``)
+     - ``test_mode`` high
+   * - handshake outputs low, the rest of the macro in reset
+     - after edge *a* + 2
+     - after edge *a*
+   * - macro out of reset, ready outputs high unless full
+     - after edge *r* + 2
+     - after edge *r*
+   * - first transfer on an input port
+     - at edge *r* + 3
+     - at edge *r* + 1
+
+One edge with ``rst_n`` sampled low is enough for the synchronizer. An asynchronous ``rst_n`` can change close to an
+edge, though, so we ask for it to be low across at least two edges, which gives one clean sample. The testbenches
+hold it low for five to eight edges in ``func`` and for four with ``test_mode`` high, and shorter resets have not
+been simulated.
+
+The synchronizer's flip-flops power up unknown and are known after three edges with ``rst_n`` low and ``clk``
+running. Until edge *a* + 2 of the first reset the handshake outputs are unknown, so the neighbours must not act on
+them before. In a two-state simulation of the chip, assert ``rst_n`` a few edges after power-up (our testbenches wait
+four). Held low from time zero, a synchronizer that starts at 0 never gives the asynchronous reset an edge, and the
+registers behind closed clock gates then keep their start values.
+
+With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` drives every register's reset directly, so the
+tester controls it. The registers then enter reset as soon as ``rst_n`` falls, and only the handshake outputs wait
+for edge *a*. The release of ``rst_n`` must then meet the registers' recovery time like any other input, within the
+test mode's budget (*Test* below).
 
 Power
 -----
@@ -86,94 +177,262 @@ over each copy:
      - y = 180 + 200 k um, k = 0 to 4
 
 Each strap is joined by TopVia2 arrays wherever it crosses a TopMetal1 pin of its own net. That makes 114 feed
-points on VDD and 94 on VSS, and sign-off's static IR analysis feeds the macro at exactly these points
-(``scripts/power_sources.tcl`` prints them for ``signoff/pkd.toml``). The specification allows 3% of static drop
-per rail, 2% inside ``pkd`` and 1% in the chip's grid down to these straps.
+points on VDD and 94 on VSS (``scripts/power_sources.tcl`` prints them for ``signoff/pkd.toml``). The specification
+allows 3% of static drop per rail, 2% inside ``pkd`` and 1% in the chip's grid down to these straps.
 
-On the bench's sustained workload at the typical corner (1.20 V, 25 C) and 120 MHz, sign-off puts ``pkd`` at
-15.1 mW, about 12.6 mA from VDD:
+The sign-off run fed the grid at exactly these points, with ideal supplies, and read this static drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - feed points
+     - worst drop
+     - limit inside ``pkd``
+     - worst point
+   * - VDD
+     - 114
+     - 1.50 mV, 0.125% of 1.20 V
+     - 2%
+     - a clock buffer at (38.6, 737.6) um
+   * - VSS
+     - 94
+     - 1.09 mV, 0.091%
+     - 2%
+     - a clock buffer at (992.9, 423.0) um
+
+On the test top, whose TopMetal2 straps are fed only at its west and east edges, the straps add at most 0.64 mV on
+VDD and 0.71 mV on VSS (0.053% and 0.059%) against the 1% of the level above.
+
+On the bench's sustained workload at the typical corner (1.20 V, 25 C) and 120 MHz, 140 us or about 16,800 cycles,
+sign-off puts ``pkd`` at 15.08 mW, about 12.6 mA from VDD:
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - power (mW)
+     - share
    * - clock network
      - 7.68
+     - 51.0%
    * - registers
      - 5.58
+     - 37.0%
    * - combinational logic
-     - 1.44
+     - 1.45
+     - 9.6%
    * - eight SRAMs
      - 0.37
-   * - leakage
-     - 0.014
+     - 2.4%
    * - total
-     - 15.07
+     - 15.08
+     - 100%
+   * - leakage, within the parts above
+     - 0.014
+     - 0.09%
 
-The second whole sign-off run fed each net over all its TopMetal1 pins and read a static drop of 1.40 mV (0.12% of
-1.20 V) on VDD. ``signoff/pkd.toml`` now names the 114 and 94 feed points above, and no whole run has used them
-yet, so the drop at the chip's own feed points is still to be measured. It will read higher than 0.12%. The figures leave out glitch power, because the workload's activity comes from a
-simulation without cell delays.
+The figures leave out glitch power, because the workload's activity comes from a simulation without cell delays.
 
-Clock
------
+Chain hops
+----------
 
-``clk`` enters through a ``sg13g2_buf_16`` at the pin and a tree of about 1,840 buffers. The chip must balance the
-registers that talk to ``pkd`` (the CFAR engine's coordinate output, the integrator's map writer) against the mean
-arrival at ``pkd``'s registers. The port budgets of the constraints count from that mean arrival, not from the
-``clk`` pin. Every copy has the same tree, so the chain hops close when the ``clk`` pins of the four copies are
-reached within the hop's hold margin of each other.
+The chain ports' budgets and loads assume the hop of the plan: 1.2 mm of unbuffered wire across the CFAR line
+buffers. The test top ``pkd_pair`` builds exactly that hop between ``u_upper`` and ``u_lower``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assumption
+     - in the constraints and views
+     - on ``pkd_pair``
+   * - wire
+     - straight north-south, no via, no cell
+     - 55 nets, one Metal4 segment each, no via, no cell
+   * - length
+     - 1.2 mm
+     - 1,200.16 um
+   * - layer
+     - Metal4, the chain pins' layer
+     - Metal4
+   * - load on each chain port
+     - 200 fF
+     - set by the routed wire
+   * - edge at the receiving pin, rise and fall
+     - 0.62 and 0.51 ns at slow, 0.37 and 0.29 ns at typical, 0.22 and 0.19 ns at fast
+     - set by the routed wire
+   * - budgets
+     - each copy leaves 5.4 ns of the 8.333 ns period to the outside of its chain ports, in and out
+     -
+
+Sign-off of ``pkd_pair`` times the hops with ``pkd``'s Liberty views, in ``func`` with the 5% derates:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - mean arrival at the registers
-     - earliest and latest sink, SRAMs included
-   * - slow, 1.08 V, 125 C
-     - 1.66 ns
-     - 1.26 ns and 1.78 ns
-   * - typical, 1.20 V, 25 C
-     - 1.07 ns
-     - see ``pkd_typ.lib``
-   * - fast, 1.32 V, -40 C
-     - 0.74 ns
-     - see ``pkd_fast.lib``
+     - worst hop setup slack (ns)
+     - worst hop hold slack (ns)
+   * - slow
+     - 4.684 (``chain_in_ready`` to ``chain_out_ready``)
+     - 1.433 (``chain_out_data[34]`` to ``chain_in_data[34]``)
+   * - typical
+     - 6.065 (``chain_in_ready`` to ``chain_out_ready``)
+     - 0.827 (``chain_out_data[34]`` to ``chain_in_data[34]``)
+   * - fast
+     - 6.806 (``chain_in_ready`` to ``chain_out_ready``)
+     - 0.498 (``chain_out_data[35]`` to ``chain_in_data[35]``)
 
-The mean arrivals are sign-off's, on the extracted layout. The earliest and latest sinks at the slow corner are
-those of ``scripts/check_clock_tree.tcl``, which holds the tree to 2.7 ns of insertion delay and 0.6 ns of skew.
-The SRAM clock pins are the earliest sinks on purpose, about 0.3 ns ahead of their read registers, and
-``u_list.local_insert`` is clocked 0.2 ns early. Neither is seen at the ports, whose registers all hang on the
-balanced part of the tree. The Liberty views carry the tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` of ``clk``, so a top timed with them sees the same latency.
+A hop that is longer than 1.2 mm, jogs, changes layer or passes a buffer no longer matches these assumptions, and
+the chip must check again:
+
+* the load on ``chain_out_*`` and ``chain_in_ready`` against the 200 fF that ``pkd``'s output drivers were signed off
+  with, and the slew at the receiving pin;
+* the hop's setup and hold slack on the chip's own extracted wires, at slow and fast, including the skew between the
+  two copies' ``clk`` pins;
+* the edge at each receiving ``chain_in_*`` and ``chain_out_ready`` pin against the edges above. The views' setup and
+  hold arcs at those pins were measured with these edges, and the model check passes with 0.3% to spare at slow. A
+  slower edge (a longer wire) or a sharper one (a buffer) moves the arcs, so such a hop is timed flat on ``pkd.v`` with
+  the copies' SPEF and not with the Liberty views.
+
+Test
+----
+
+Full scan uses eight chains from ``scan_in[i]`` to ``scan_out[i]``, stitched after placement by location, and they
+hold all 7,022 flip-flops of the macro. There is one clock, so the chains need no lockup latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+   * - ``func``
+     - 0
+     - 0
+     - 120 MHz (8.333 ns)
+   * - shift
+     - 1
+     - 1
+     - 50 MHz (20 ns)
+   * - capture
+     - 0
+     - 1
+     - 50 MHz (20 ns)
+
+In shift every clock gate is open, because all 199 gates (``sg13g2_slgcp_1``) take their test enable (``SCE``) from
+``scan_en``. The SRAMs are held idle while ``scan_en`` is high, so shifting leaves their contents alone. In shift and
+capture ``test_mode`` bypasses the reset synchronizer (*Reset* above), and ``rst_n`` should stay high while shifting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - first flop, after ``scan_in[i]``
+     - last flop, before ``scan_out[i]``
+   * - 0
+     - 877
+     - ``u_map_writer.gen_bank[0].u_write_buffer.gen_entry[2].data[4]$_DFF_P_``
+     - ``u_map_writer.gen_bank[0].u_write_buffer.gen_entry[2].data[1]$_DFF_P_``
+   * - 1
+     - 878
+     - ``u_map_writer.port_data[17]$_DFFE_PP_``
+     - ``u_map_writer.port_data[14]$_DFFE_PP_``
+   * - 2
+     - 878
+     - ``u_map_writer.port_data[12]$_DFFE_PP_``
+     - ``u_map_writer.port_data[1]$_DFFE_PP_``
+   * - 3
+     - 878
+     - ``u_coord_ingress.gen_point[2].doppler_point[4]$_DFF_PN0_``
+     - ``u_coord_ingress.skid_data[6]$_DFFE_PP_``
+   * - 4
+     - 877
+     - ``u_coord_ingress.skid_data[15]$_DFFE_PP_``
+     - ``u_list.g_bank[0].u_bank.g_entry[18].value[21]$_DFF_PN0_``
+   * - 5
+     - 878
+     - ``u_list.g_bank[1].u_bank.g_entry[15].value[20]$_DFF_PN0_``
+     - ``u_list.g_bank[1].u_bank.g_entry[12].value[21]$_DFF_PN0_``
+   * - 6
+     - 878
+     - ``u_list.g_bank[1].u_bank.g_entry[8].value[21]$_DFF_PN0_``
+     - ``u_map_writer.gen_bank[4].u_write_buffer.gen_entry[3].data[10]$_DFF_P_``
+   * - 7
+     - 878
+     - ``u_map_writer.gen_bank[4].u_write_buffer.gen_entry[2].data[3]$_DFF_P_``
+     - ``u_map_writer.gen_bank[4].u_write_buffer.gen_entry[2].data[2]$_DFF_P_``
+
+A full load of the longest chain takes 878 shift cycles, 17.56 us at 50 MHz. The chains were traced in the routed
+database from each ``scan_out[i]`` back through the ``SCD`` pins and buffers to ``scan_in[i]``.
+
+The chip's test mode constrains ``pkd`` as ``pkd_shift.sdc`` does: ``clk`` at 20 ns, ``scan_en`` and ``test_mode`` held
+at 1, and every input (``rst_n`` and ``scan_in`` among them) and every output given half the period, 10 ns, from the
+mean clock arrival. Sign-off of ``pkd`` in that mode leaves 4.551 ns of setup slack at slow and 0.050 ns of hold
+slack at fast. Capture is not timed as a mode of its own: its data paths are those of ``func``, at 20 ns instead of
+8.333 ns, and its reset paths are those of shift. The Liberty views hold ``test_mode`` at 0, so at the chip they
+give the scan arcs (``scan_in``, ``scan_out``, ``scan_en``) but not ``rst_n``'s direct path to every register's
+reset. That path is timed inside ``pkd`` by its own shift mode, against ``rst_n`` arriving within the 10 ns.
 
 Hand-off views
 --------------
 
-``make views`` writes them to ``build/pkd/views``:
+``make views`` writes them to ``build/pkd/views``, and the abstract, the timing models and the constraints are also
+kept in ``views/``:
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - content
+     - left out
    * - ``pkd.lef``
-     - abstract: size, pins, and obstruction of Metal1 to TopMetal1 outside the pins
+     - abstract: size, pins with their antenna figures, and obstruction of Metal1 to TopMetal1 outside the pins
+     - everything inside the macro
    * - ``pkd.gds``
      - the layout, streamed with the kit's layer map (pins on datatype 2, labels on datatype 25)
+     -
    * - ``pkd.v``
-     - the routed netlist, fill cells left out
+     - the routed netlist
+     - fill cells
    * - ``pkd_slow.lib``, ``pkd_typ.lib``, ``pkd_fast.lib``
-     - timing models at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C (SRAM -55 C)
+     - timing models at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C (SRAM -55 C), for ``func`` and the scan
+       arcs of shift
+     - on-chip derates, ``rst_n``'s path in ``test_mode``, and the spread of hop edges (one rise and one fall edge a
+       corner)
    * - ``pkd_slow.spef``, ``pkd_typ.spef``, ``pkd_fast.spef``
      - extracted parasitics, with 12% more and 12% less capacitance at the slow and the fast corner
-   * - ``pkd.sdc``
-     - the functional constraints of the routed macro, with the port delays counted from a register's clock pin
+     -
+   * - ``pkd_func.sdc``, ``pkd_shift.sdc``
+     - the constraints of the routed macro in ``func`` and in shift, with the port delays counted from the clock pin
+       of the register nearest the mean arrival
+     - a capture mode
 
-Each Liberty file is written in an OpenROAD session with only its own corner loaded, because with several corners
-loaded every model takes the slow corner's clock-to-output. The constraints are read without their driving
-cells, which ``write_timing_model`` would count into every arc. They are written with ``test_mode`` at 0 and
-``scan_en`` free, and the chain inputs and ``chain_out_ready`` carry the rise and fall edges of a 1.2 mm hop, as the
-specification (Hand-off views) states. On the test top the models agree with flat timing to within 2.68% on every
-chain hop at slow, typical and fast (``make pair_models`` within ``make signoff`` on commit ea0f354). The models include ``pkd``'s clock tree: each arc counts from the ``clk`` pin.
+Each Liberty file is written in an OpenROAD session with only its own corner loaded, because with several corners loaded
+every model takes the slow corner's clock-to-output. The constraints are read without their driving cells, which
+``write_timing_model`` would count into every arc. The models are written with ``test_mode`` at 0 and ``scan_en`` free,
+and the chain inputs and ``chain_out_ready`` carry the hop edges of *Chain hops* above. ``write_timing_model`` leaves
+the derates out of the models, so the chip applies its own derates to ``pkd``'s arcs. The models include ``pkd``'s clock
+tree: each arc counts from the ``clk`` pin.
+
+On the test top the models agree with flat timing of both copies' extracted netlists on all 110 hop paths (the worst
+setup and the worst hold path of each of the 55 hops), against the specification's 3%, as ``make pair_models`` found
+within the whole run of ea0f354:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - worst difference, views against flat
+     - paths beyond 3%
+   * - slow
+     - +2.68% (``hop_data[40]``, hold)
+     - 0 of 110
+   * - typical
+     - +2.55% (``hop_data[40]``, hold)
+     - 0 of 110
+   * - fast
+     - +2.41% (``hop_data[40]``, hold)
+     - 0 of 110
