@@ -136,7 +136,14 @@ $(B)/10_route.odb: $(B)/10_route.key | $(B)/9_groute.odb
 $(B)/11_eco.key: $(B)/10_route.key flow/eco.tcl $(OPENROAD_SCRIPTS) FORCE
 	$(call key,$(filter-out FORCE,$^),threads=$(THREADS))
 $(B)/11_eco.odb: $(B)/11_eco.key | $(B)/10_route.odb
-	$(call stage,11_eco,$(OPENROAD) flow/eco.tcl)
+	$(call stage,11_eco,ECO_FROM=10_route ECO_TO=11_eco $(OPENROAD) flow/eco.tcl)
+
+# A second round repairs on the first round's own extraction, since rerouting the nets that the first round touched
+# can move its worst path by tens of picoseconds.
+$(B)/12_eco.key: $(B)/11_eco.key flow/eco.tcl $(OPENROAD_SCRIPTS) FORCE
+	$(call key,$(filter-out FORCE,$^),threads=$(THREADS))
+$(B)/12_eco.odb: $(B)/12_eco.key | $(B)/11_eco.odb
+	$(call stage,12_eco,ECO_FROM=11_eco ECO_TO=12_eco $(OPENROAD) flow/eco.tcl)
 
 # GDS, streamed from the DEF with the kit's layer map
 KLAYOUT ?= klayout
@@ -146,12 +153,12 @@ $(B)/%.gds: $(B)/%.odb flow/gds.py
 .PHONY: groute route eco final
 groute: $(B)/9_groute.odb
 route: $(B)/10_route.gds
-eco: $(B)/11_eco.gds
+eco: $(B)/12_eco.gds
 final: $(B)/final.odb $(B)/final.gds
 
-$(B)/final.odb: $(B)/11_eco.odb
+$(B)/final.odb: $(B)/12_eco.odb
 	cp $< $@
-$(B)/final.gds: $(B)/11_eco.gds
+$(B)/final.gds: $(B)/12_eco.gds
 	cp $< $@
 
 # What CI runs of the flow: placement, the floorplan and scan check with its spoiled copy, and sign-off's early run.

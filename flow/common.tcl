@@ -272,3 +272,25 @@ proc scale_spef {from to scale} {
     close $in
     close $out
 }
+
+# A fixed cell takes the orientation of the row under it; x is snapped to the row's sites.
+proc place_in_row {inst x y status} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] != $y || $x < [$box xMin] || $x + [[$inst getMaster] getWidth] > [$box xMax]} continue
+        set site [[$row getSite] getWidth]
+        set x [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus $status
+        return
+    }
+    error "no row at ([um $x], [um $y]) um for [$inst getName]"
+}
+
+# An antenna diode on a net
+proc add_diode {net name} {
+    set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_antennanp] $name]
+    [$diode findITerm A] connect $net
+    return $diode
+}

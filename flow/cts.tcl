@@ -48,6 +48,29 @@ set pin_box [[[ord::get_db_block] findBTerm clk] getBBox]
 set location [list [expr {[um [$pin_box xMax]] + 3.0}] [um [$pin_box yMin]]]
 insert_buffer -buffer_cell [lindex $cts_buffers end] -net [get_nets clk] -location $location \
     -buffer_name clk_port_buffer -net_name clk_buffered
+set clk_net [[[ord::get_db_block] findBTerm clk] getNet]
+set port_buffer [[lindex [$clk_net getITerms] 0] getInst]
+set diode [add_diode $clk_net antenna_clk]
+$diode setLocation [[$port_buffer getBBox] xMax] [[$port_buffer getBBox] yMin]
+$diode setPlacementStatus PLACED
+
+# clock gate enables
+# The tree builder moves each clock gate toward its sinks, up to 250 um from the gate that drives its enable. A
+# list entry's enable is an sg13g2_o21ai_1, which has no larger size, so its driver follows the gate, and the
+# buffers ahead of it take the wire.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set net [[$inst findITerm GATE] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} continue
+    set driver [$driver getInst]
+    if {[[$driver getMaster] isSequential] || [$driver isFixed]} continue
+    set box [$inst getBBox]
+    $driver setLocation [expr {[$box xMin] - [[$driver getMaster] getWidth]}] [$box yMin]
+    incr moved
+}
+puts "clock gate enables: $moved drivers moved beside their gates"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -121,10 +144,11 @@ foreach sram [sram_insts] {
 # A register that launches into the clock gates' enables, whose clock pins arrive well before the registers,
 # is clocked early by up to early_register_lead where its own inputs have the setup to give.
 foreach register $early_registers {
-    set inst [[ord::get_db_block] findInst $register]
-    if {$inst eq "NULL"} {
+    set cell [get_cells -quiet $register]
+    if {[llength $cell] != 1} {
         error "early register $register not found"
     }
+    set inst [sta::sta_to_db_inst $cell]
     set clock_pin [$inst findITerm CLK]
     lassign [move_up $clock_pin [expr {[mid_arrival $register/CLK] - $early_register_lead}]] start arrival moves
     puts [format "%s: clock %.3f ns, moved up %d buffers to about %.3f ns" $register $start $moves $arrival]

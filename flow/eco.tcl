@@ -1,8 +1,12 @@
 # ECO round on the routed pkd: setup, hold, slew and capacitance repair on extracted parasitics
+#
+#   ECO_FROM=10_route ECO_TO=11_eco openroad flow/eco.tcl
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 set corners {slow fast}
-load_stage 10_route $corners
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+load_stage $from $corners
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set_routing_layers -signal [signal_layer_range] -clock $clock_layers
@@ -14,10 +18,10 @@ foreach {layer adjustment} $route_adjustments {
 # The routed stage's own extraction is read, because extracting here would drop the router's patches from
 # the wires that the round leaves alone.
 foreach corner $corners {
-    read_spef -corner $corner $build/10_route_$corner.spef
+    read_spef -corner $corner $build/${from}_$corner.spef
 }
-timing_summary $build/11_eco_before.rpt "pkd routed, before the ECO, extracted parasitics" $corners
-report_check_types -violators -max_slew -max_capacitance -max_fanout > $build/11_eco_before_electrical.rpt
+timing_summary $build/${to}_before.rpt "pkd before the ECO round $to, extracted parasitics" $corners
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $build/${to}_before_electrical.rpt
 
 # what the round starts from
 set masters [dict create]
@@ -38,9 +42,11 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# A clock-gate enable that misses setup is often driven through a long wire by a single small gate, such as an
-# sg13g2_o21ai_1, which has no larger size. A buffer at that gate takes the wire.
+# A clock-gate enable that misses setup through a long wire from a single small gate, such as an sg13g2_o21ai_1,
+# which has no larger size, gets a buffer at that gate. The clock tree stage puts each enable driver beside its
+# gate, so this finds only a driver that the flow left far away.
 set gate_buffers 0
+set enable_reach 50.0
 foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
     set pin [$path pin]
     set gate [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -50,6 +56,8 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
     set driver [[sta::sta_to_db_net $net] getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [[$driver getInst] getLocation] x y
+    lassign [$gate getLocation] gate_x gate_y
+    if {[um [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] < $enable_reach} continue
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [um $x] [um $y]] -buffer_name gate_enable_buffer
     incr gate_buffers
 }
@@ -91,7 +99,7 @@ foreach inst [sram_insts] {
 puts "ECO: $sram_buffers SRAM outputs buffered"
 
 repair_design {*}$electrical_margins
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 
 # The last electrical repair sees every net on placement estimates, the resizer's own new nets included. Without
@@ -142,17 +150,17 @@ dict for {name net} $touched {
     }
 }
 puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/11_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/${to}_congestion.rpt
 
 # routing
 if {[dict size $touched]} {
-    detailed_route -output_drc $build/11_eco_drc.rpt \
+    detailed_route -output_drc $build/${to}_drc.rpt \
         -droute_end_iter $route_iterations -verbose 1
     set round 0
-    while {[check_antennas -report_file $build/11_eco_antennas.rpt] && $round < $antenna_rounds} {
+    while {[check_antennas -report_file $build/${to}_antennas.rpt] && $round < $antenna_rounds} {
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_margin
         connect_supplies
-        detailed_route -output_drc $build/11_eco_drc.rpt \
+        detailed_route -output_drc $build/${to}_drc.rpt \
             -droute_end_iter $route_iterations -verbose 1
         incr round
     }
@@ -167,17 +175,17 @@ check_placement -verbose
 if {![design_is_routed]} {
     error "nets left unrouted"
 }
-check_antennas -report_file $build/11_eco_antennas.rpt
+check_antennas -report_file $build/${to}_antennas.rpt
 check_constraints
 check_macros
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
-save_stage 11_eco
-write_def $build/11_eco.def
+save_stage $to
+write_def $build/$to.def
 
 # extracted timing after
-extract_spef 11_eco $corners
-timing_summary $build/11_eco.rpt "pkd after the ECO, extracted parasitics" $corners
-report_check_types -violators -max_slew -max_capacitance -max_fanout > $build/11_eco_electrical.rpt
-cell_summary $build/11_eco_cells.rpt
+extract_spef $to $corners
+timing_summary $build/$to.rpt "pkd after the ECO round $to, extracted parasitics" $corners
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $build/${to}_electrical.rpt
+cell_summary $build/${to}_cells.rpt

@@ -18,7 +18,7 @@ timing_summary $build/9_groute_before.rpt "pkd at global route, before repair, g
 # repair on global-route parasitics
 # Moved and new cells are legalized and their nets routed again incrementally.
 repair_design {*}$electrical_margins
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 repair_design {*}$electrical_margins
 connect_supplies
@@ -36,5 +36,7 @@ estimate_parasitics -global_routing
 check_constraints
 check_macros
 timing_summary $build/9_groute.rpt "pkd at global route, global-route parasitics" {slow fast}
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end >> $build/9_groute.rpt
+report_checks -path_delay max -corner slow -fields {cap slew fanout} -digits 3 >> $build/9_groute.rpt
 cell_summary $build/9_groute_cells.rpt
 save_stage 9_groute

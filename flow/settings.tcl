@@ -48,6 +48,12 @@ set place_density 0.60
 set electrical_margins {-slew_margin 20 -cap_margin 20}
 set setup_margin 0.05
 set hold_margin 0.05
+# Global route estimates leave out the 12% of extra capacitance that sign-off gives the slow corner, and the
+# extracted worst path came out 0.19 ns below its global-route figure, so repair there keeps more margin.
+set groute_setup_margin 0.15
+# The ECO round's own rerouting of the nets it touches cost its worst path 0.08 ns after repair, so it repairs with
+# more margin too.
+set eco_setup_margin 0.15
 
 # scan
 set scan_chains 8
@@ -87,6 +93,8 @@ set max_clock_skew 0.6
 set sram_clock_lead 0.3
 set clock_skew_reserve 0.15
 # local_insert launches the list insertion into every entry's clock gate, whose clock pin arrives about 0.6 ns
-# before the registers. Its own input has over 2 ns of setup slack, so its clock comes early.
+# before the registers. Its own input has over 1.6 ns of setup slack, so its clock comes early. head_frame[0] and
+# up_frame[0] choose the target bank with it, but their leaf buffers' parents are at the fanout limit, so the
+# tree offers them no earlier branch.
 set early_registers {u_list.local_insert$_DFF_PN0_}
 set early_register_lead 0.2

@@ -64,6 +64,36 @@ report_checks -from [get_pins [lindex $worst 2]] -to [get_pins [lindex $worst 3]
 set worst [lindex [lsort -real -index 4 [lsearch -all -inline -index 1 $rows hold]] 0]
 puts [format "worst hold slack %.3f ns through %s" [lindex $worst 4] [lindex $worst 0]]
 
+# hop edges
+# The rise and fall transition at each receiving pin, which the views' SDC gives the hop-facing inputs.
+lassign [hop_copies] upper lower
+set edges [open $pair_dir/flat/edges_$corner.tsv w]
+puts $edges "pin\trise_ns\tfall_ns"
+set rises {}
+set falls {}
+foreach pin [get_pins [list $lower/chain_in_valid $lower/chain_in_last $lower/chain_in_frame* $lower/chain_in_data* $upper/chain_out_ready]] {
+    set copy [lindex [split [get_full_name $pin] /] 0]
+    set rise 0.0
+    set fall 0.0
+    foreach load [get_pins -quiet -of_objects [get_nets [get_full_name $pin]] -filter "direction == input"] {
+        if {![string match $copy/* [get_full_name $load]] || [get_property $load slew_max_rise] < 0} continue
+        set rise [expr {max($rise, [get_property $load slew_max_rise])}]
+        set fall [expr {max($fall, [get_property $load slew_max_fall])}]
+    }
+    if {$rise <= 0.0 || $fall <= 0.0} {
+        error "no edge found at [get_full_name $pin]"
+    }
+    puts $edges [format "%s\t%.3f\t%.3f" [get_full_name $pin] $rise $fall]
+    lappend rises $rise
+    lappend falls $fall
+}
+close $edges
+foreach edge {rise fall} {
+    set values [set ${edge}s]
+    puts [format "hop edges at %s, %s: %d pins, %.3f to %.3f ns, mean %.3f ns" $corner $edge [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+
 # hops without derates, for the model check
 hop_derates_off
 write_hops $pair_dir/flat/hops_${corner}_nominal.tsv [hop_paths]
