@@ -25,10 +25,10 @@ proc stamp {file opening {closing ""}} {
 # without its driving cells, which write_timing_model would otherwise count into every arc. The flow's own mode
 # keeps the scan paths, so the model serves the shift mode as well, and test_mode is then held at 0 as in func:
 # left free, it gives rst_n the test bypass to every register's reset, a 3.25 ns setup arc that no chip mode has.
-# The hop-facing inputs get the edge that the 1.2 mm hop from the copy above gives them at each corner (0.45 to
-# 0.67 ns at slow in the test top's flat timing, runs/pair_model_check.rst), since a scalar setup or hold arc
-# measured from an ideal edge cannot follow it.
-set hop_transition {slow {0.62 0.51} typ {0.37 0.29} fast {0.22 0.19}}
+# The hop-facing inputs get the edge that the 1.2 mm hop from the copy above gives them at each corner, the mean
+# rise and fall of the 55 hops in the test top's flat timing (0.25 to 0.31 ns at slow, runs/closure.rst), since a
+# scalar setup or hold arc measured from an ideal edge cannot follow it.
+set hop_transition {slow {0.30 0.25} typ {0.18 0.15} fast {0.12 0.11}}
 if {$::env(VIEW) eq "timing"} {
     set corner $::env(CORNER)
     set ::pkd_views 1
