@@ -99,7 +99,9 @@ foreach inst [sram_insts] {
 puts "ECO: $sram_buffers SRAM outputs buffered"
 
 repair_design {*}$electrical_margins
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# On a routed database the timer keeps each pin's extracted wire, so a swapped pin would be judged on its twin's
+# parasitics: one round that swapped 11 pins reached +0.158 ns and came out at -0.021 ns once rerouted.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 
 # The last electrical repair sees every net on placement estimates, the resizer's own new nets included. Without
