@@ -5,7 +5,8 @@ The plan was read against the requirements by engineers who had no part in it, f
 limits and mode changes, and the budgets. Each fault below was shown with a concrete case. The table keeps the failing
 case, its severity, the fix that the specification now carries, and the test or run that covers it. R15 to R17 come from
 a second reading of the plan, which changed the chain's frame field, the reset of the handshake outputs and the tie rule
-at the Doppler wrap.
+at the Doppler wrap. R18 to R23 come from reading the first passing sign-off runs of both levels, where a figure passed
+only because the ECO round patched it or because the interface left a cycle open.
 
 Bench runs are named by their ``+test`` value in ``designs/pkd.json``.
 
@@ -116,3 +117,45 @@ Bench runs are named by their ``+test`` value in ``designs/pkd.json``.
      - medium
      - Raster order is the map's: bin 63 is later than bin 0 in the same row, so bin 0 passes. d = 0 when D = 0.
      - bench ``doppler_wrap``, model test
+   * - R18
+     - Each bank's read register drifts toward the crossbar, up to 277 um from its SRAM's ``A_DOUT`` pin, so eight
+       SRAM outputs reach 85% or more of their 64 fF limit and the read path depends on an ECO buffer.
+     - medium
+     - Before global placement each read register is fixed in the first two rows beyond the halo, centred under its
+       ``A_DOUT`` pin, found by query on the bank's SRAM and the register on each output net.
+     - ``runs/closure.rst``, SRAM outputs: 30 um and at most 11 fF a pin, and the ECO round buffers none
+   * - R19
+     - The list insertion loop closes only by ECO. The tree builder moves each entry's clock gate toward the
+       centroid of its 49 registers, which span the die's width, up to 250 um from the ``sg13g2_o21ai_1`` that drives
+       its enable.
+     - medium
+     - The clock tree stage puts every enable driver beside its gate, so the buffers of the insertion broadcast
+       take the wire. Global route repairs setup with 0.15 ns of margin for the slow corner's extra capacitance.
+     - ``runs/closure.rst``, list insertion loop
+   * - R20
+     - The hop edge at the receiving copy spreads from 0.45 to 0.82 ns at slow, because the chain output buffers lie
+       9 to 294 um from their pins, so one transition a corner in the views cannot fit every hop.
+     - medium
+     - Every chain output is driven by an ``sg13g2_buf_4`` and every chain input is taken by an ``sg13g2_buf_2`` with
+       a diode, fixed in four rows below the pins at one pin pitch apart.
+     - ``runs/closure.rst``, chain hops, and ``make pair_models``
+   * - R21
+     - The abstract carries no antenna figures, and the macro leaves the protection of its inputs to the chip, which
+       cannot see the gate area inside.
+     - medium
+     - Every input pin has an ``sg13g2_antennanp`` beside its first gate, and the abstract gives each signal pin its
+       gate, diffusion and metal area.
+     - ``make check_lef_antenna`` and its fault, ``runs/closure.rst``
+   * - R22
+     - The static drop is recorded only as a pass, so the chip cannot budget its own drop at the feed points.
+     - low
+     - The run record, the README and the integration notes give the worst drop of each rail at the chip's 114 VDD
+       and 94 VSS feed points, from sign-off's report.
+     - ``runs/closure.rst``, static drop
+   * - R23
+     - A mutant that inverts a bank-full term of ``map_ready`` survives, because the interface does not say in which
+       cycles the port is ready.
+     - low
+     - The interface gives ``map_ready`` cycle by cycle (Map ready), the model predicts it, and the bench checks it at
+       every edge.
+     - bench ``frame_switch``, model test, sign-off ``mutants`` (29 of 30)

@@ -306,12 +306,20 @@ fails, adds diodes and routes again, up to three times. Fill is ``sg13g2_fill_1`
 kit's decap cells break M1.b beside routed wires. The routed stage then extracts the wires with the kit's rules
 and times them with 12% more capacitance at the slow corner and 12% less at the fast one, as sign-off does.
 
-``flow/eco.tcl`` runs one ECO round on the routed database on every build, whether or not anything is left to
-repair. It reads the routed stage's parasitics, removes the fill, repairs slew, capacitance, setup and hold,
-places the new and resized cells while every other cell stays locked, and routes again only the nets whose pins
-changed or moved. The GDS is streamed from each routed stage's DEF by ``flow/gds.py`` with the kit's layer map,
+``flow/eco.tcl`` runs two ECO rounds on the routed database on every build, whether or not anything is left to
+repair. Each reads the parasitics of the stage before it, removes the fill, repairs slew, capacitance, setup (with
+0.15 ns of margin and no pin swaps, which the timer would judge on the old pin's wire) and hold, places the new and
+resized cells while every other cell stays locked, and routes again only the nets whose pins changed or moved. The
+second round repairs what rerouting the first round's nets moved. The GDS is streamed from each routed stage's DEF by ``flow/gds.py`` with the kit's layer map,
 which puts pin shapes on datatype 2 beside the drawn metal and pin labels on datatype 25. ``build/pkd/final.odb``
-and ``final.gds`` are the ECO round's.
+and ``final.gds`` are the second ECO round's.
+
+Some cells are placed by the flow rather than by the placer. Before global placement each bank's read register is
+fixed in the first two rows beyond the halo, centred under its ``A_DOUT`` pin, and released afterwards. Every chain
+output is driven by an ``sg13g2_buf_4`` and every chain input is taken by an ``sg13g2_buf_2`` with an
+``sg13g2_antennanp``, fixed in four rows under the pins in the chain gap, so that every hop sees the same edge. Every
+other input gets a diode beside its port buffer, and ``clk`` beside its clock port buffer. After the clock tree each
+clock gate's enable driver is moved beside the gate, which the tree builder places at its sinks' centroid.
 
 Checks
 ------

@@ -228,8 +228,9 @@ Hand-off views
 typical and fast corners. Each Liberty view is written in a timing session of its own corner, with ``test_mode`` held
 at 0 as in ``func``, from constraints without a driving cell on any input. ``scan_en`` stays free, so that the views keep
 the scan arcs for the shift mode; its data paths are those of ``func``. The chain inputs (``chain_in_*`` and
-``chain_out_ready``) get the transition that the 1.2 mm hop gives them at that corner (0.55, 0.32 and 0.19 ns at slow,
-typical and fast), because a scalar setup or hold arc cannot follow the input edge.
+``chain_out_ready``) get the mean rise and fall transition that the 1.2 mm hop gives them at that corner in the test
+top's flat timing (0.30 and 0.25 ns at slow, 0.18 and 0.15 ns at typical, 0.12 and 0.11 ns at fast), because a scalar
+setup or hold arc cannot follow the input edge.
 
 The views pass when the test top ``pkd_pair``, timed with them, agrees within 3% with flat timing of both copies'
 extracted netlists on every chain-hop path, at the slow, typical and fast corners. A path's length is the data

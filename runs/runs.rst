@@ -100,6 +100,42 @@ DRC the detailed router's markers.
      - 0
      - 0
      - 864,781
+   * - closure trial 1, enable drivers beside their gates (:doc:`closure`)
+     - 2f6f53c (flow, in part)
+     - ECO round
+     - -0.106
+     - -0.32
+     - 0.053
+     - 0
+     - 0
+     - 864,578
+   * - closure trial 2, margin at global route (:doc:`closure`)
+     - 2f6f53c (flow)
+     - second ECO round
+     - +0.006
+     - 0
+     - 0.050
+     - 0
+     - 0
+     - 864,915
+   * - closure trial 3, data transition held to 0.75 ns, four threads (:doc:`closure`)
+     - trial 2 and one setting
+     - detailed routing
+     - -0.157
+     - -0.81
+     - 0.018
+     - 0
+     - not run
+     - 866,871
+   * - closure, from an empty build, ECO rounds without pin swaps (:doc:`closure`)
+     - 0a235a2 (flow 59cebdc), 7579c5f (RTL)
+     - second ECO round, sign-off
+     - +0.167
+     - 0
+     - 0.025
+     - 0
+     - 0
+     - 865,148
 
 Runs of pkd_pair
 ----------------
@@ -127,6 +163,12 @@ the record gives.
      - ``SIGNOFF PASS``, 29 passed
      - +0.274
      - +0.105
+     - 0
+   * - whole sign-off run on the closure's ``pkd`` (:doc:`closure`)
+     - ``pkd`` of flow 59cebdc, uniform chain cells
+     - ``SIGNOFF OPEN``, 28 passed, ``slack`` open
+     - -0.233 (``scan_out[1]``, ``func``)
+     - +0.084
      - 0
 
 RTL freeze is declared at the RTL of commit 7579c5f: the passing sign-off run of ``pkd`` calls for no RTL change. From

@@ -16,11 +16,11 @@ at the south edge over the gap in each SRAM row.
 
 The placed figures come from a clean clone of commit 8fef36b (RTL of e8a9ea3) run by `.ci/run`, with timing after
 detailed placement, an ideal clock and placement parasitics. The routed, sign-off and model check figures come from
-`make signoff RECORD=1` on commit ea0f354 (flow of 899b512, RTL of 7579c5f), after `pkd` and `pkd_pair` were rebuilt
-from an empty `build/` ([runs/signoff_pkd_pass.rst](runs/signoff_pkd_pass.rst),
-[runs/signoff_pair.rst](runs/signoff_pair.rst)). Sign-off's figures are in `runs/signoff.csv`. Timing is at the slow corner (1.08 V,
-125 C) in `func` unless the row says otherwise, with scan flops, clock gates, 5% derates and 0.25 ns setup uncertainty
-in.
+`make signoff RECORD=1`, started from an empty `build/` on commit 1434281 and, after the ECO rounds changed, finished
+on commit 0a235a2 (flow of 59cebdc, RTL of 7579c5f), where only the ECO rounds, the views and the checks ran again
+([runs/closure.rst](runs/closure.rst)). Sign-off's figures are in `runs/signoff.csv`. Timing is at the slow corner
+(1.08 V, 125 C) in `func` unless the row says otherwise, with scan flops, clock gates, 5% derates and 0.25 ns setup
+uncertainty in.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,47 +30,54 @@ in.
 | size | about 32,000 cells, K from 24 to 40 | 33,426 logic cells at K = 24 | [runs/sizing.rst](runs/sizing.rst) |
 | setup after placement | at least -0.42 ns | -0.019 ns | [runs/placement_k24.rst](runs/placement_k24.rst) |
 | starting utilization | 52% of the area left by SRAMs and halos | 51.9% | `make floorplan` |
-| outline | about 1.6 : 1 | die 1,845.60 x 1,160.46 um, core 1.598 : 1 | `make floorplan` |
-| setup, routed, after the ECO round | at least 0 in every mode and corner | +0.011 ns (slow, `func`) | whole sign-off run |
-| hold, routed | at least 0 | +0.035 ns | whole sign-off run |
-| clock tree | at most 2.7 ns insertion, 0.6 ns skew | 1.66 ns, 0.44 ns | whole sign-off run |
+| outline | at most 2,141,745 um2 of die (goal), about 1.6 : 1 | 2,141,745 um2 (1,845.60 x 1,160.46 um), core 1.598 : 1 | whole sign-off run |
+| setup, routed, after the ECO rounds | at least 0 in every mode and corner | +0.167 ns (slow, `func`); the list insertion loop is at -0.180 ns before the ECO rounds | whole sign-off run |
+| hold, routed | at least 0 | +0.025 ns (fast) | whole sign-off run |
+| clock tree | at most 2.7 ns insertion, 0.6 ns skew | 1.665 ns mean insertion, 0.260 ns skew (sign-off); 1.716 ns and 0.472 ns at placement (`make check_clock_tree`) | whole sign-off run |
 | slew, capacitance, fanout | Liberty's and the SDC's | no miss | whole sign-off run |
-| static IR drop | at most 2% per rail | pass, fed at the chip's 94 VSS and 114 VDD strap crossings (`signoff/pkd.toml`) | whole sign-off run |
-| power on the workload | | 15.1 mW at typical | whole sign-off run |
+| static IR drop at the chip's 114 VDD and 94 VSS feed points | at most 2% per rail | VDD 1.12 mV (0.093%), VSS 0.695 mV (0.058%) | whole sign-off run |
+| power on the workload | | 14.8 mW at typical, 7.4 mW of it in the clock | whole sign-off run |
 | DRC, LVS, antennas, router | no marker | 0, clean, 0, 0 | whole sign-off run |
 | equivalence, RTL against netlist, crossings, gate-level bench | pass | pass | whole sign-off run |
-| RTL line and branch coverage | at least 90% | 100% and 99.5% | `make function` |
-| mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 20 of 20 | `make function` |
+| RTL line and branch coverage | at least 90% | 100% and 99.5% | whole sign-off run |
+| mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 | whole sign-off run |
 | scan shift through eight chains | every chain shifts its pattern | pass, 877 to 878 flops a chain | `make scan_shift` |
 | four-state reset | no control output unknown after reset | pass | `make four_state` |
-| Liberty views against flat timing | within 3% on every chain hop, without derates | pass at slow, typical and fast; worst +2.68% (`hop_data[40]` hold, slow) | `make pair_models` |
-| test top `pkd_pair`, every check in both modes | SIGNOFF PASS | pass, 29 checks; setup +0.274 ns, hold +0.105 ns at its ports; 27 of 30 mutants | `make pair_signoff` |
+| antenna figures in the abstract | every signal pin | 194 of 194 (129 inputs, each with a diode) | `make check_lef_antenna` |
+| Liberty views against flat timing | within 3% on every chain hop, without derates | pass at slow, typical and fast; worst +0.91% (`hop_data[47]` hold, slow) | `make pair_models` |
+| test top `pkd_pair`, every check in both modes | SIGNOFF PASS | open: 28 checks pass; `u_upper`'s `scan_out[1]` misses the `func` budget by 0.233 ns (`signoff/pending`); setup elsewhere at least +1.26 ns at typical, hold +0.084 ns; 27 of 30 mutants | `make pair_signoff` |
 
 ## Status
 
-Both levels are signed off. `make signoff RECORD=1` on commit ea0f354 gives SIGNOFF PASS for `pkd` (29 checks) and for
-the test top `pkd_pair` (29 checks), on GDS in both modes, and the project's own checks in that target pass with it.
-RTL freeze is declared at the RTL of commit 7579c5f; from then on an RTL change needs a reason from a report, a review
-row or a failing test, and none has been made. The outline is fixed at 1,845.60 x 1,160.46 um (`doc/spec.rst`).
-`signoff/pending` is empty.
+`pkd` is signed off: `make signoff RECORD=1` on commit 0a235a2 gives SIGNOFF PASS with 30 checks, the outline goal
+among them, and the project's own checks in that target pass. The test top `pkd_pair` is not signed off: its run
+gives SIGNOFF OPEN with 28 checks passed and one slack item listed in `signoff/pending` (`u_upper`'s `scan_out[1]` in
+`func`, see [runs/closure.rst](runs/closure.rst)). RTL freeze stands at the RTL of commit 7579c5f, and no RTL change
+has been made since. The outline is fixed at 1,845.60 x 1,160.46 um.
 
-Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the
-floorplan and integration notes, the reference model, the RTL of every unit at full size, the testbenches of both
-levels, the constraints of both modes, the flow from synthesis to GDS with its ECO stage, the hand-off views and the
-test top, the project's own checks (floorplan and scan, port resets, clock tree, scan shift, four-state reset, flat
-timing and model check), the sign-off of both levels with their records, and RTL freeze.
+Closed: the specification (`doc/spec.rst`, `doc/interface.rst`, with `map_ready` now given cycle by cycle), the
+review table (`doc/design_review.rst`), the floorplan and integration notes, the reference model, the RTL of every unit
+at full size, the testbenches of both levels, the constraints of both modes, the flow from synthesis to GDS with its
+two ECO rounds, the hand-off views (committed in `views/`, with antenna figures in the abstract) and the test top, the
+project's own checks (floorplan and scan, port resets, clock tree, scan shift, four-state reset, flat timing, model
+check and the abstract's antenna figures), and RTL freeze. The ECO round's SRAM output and enable mends find nothing:
+the read registers now sit at their SRAM pins and every enable driver beside its gate (review R18 and R19).
 
-Open: no sign-off item. The model check passes with a thin margin (2.68% against 3%): one rise and one fall
-transition a corner stand for hop edges that spread from 0.45 to 0.82 ns (rise, slow), and a per-pin table or a
-uniform chain output driver would tighten it. Setup in `pkd` has 11 ps to spare on the list's insertion loop.
+Open: the test top's `scan_out[1]` item above. Scan chain 1 now ends on a map port register whose scan output
+passes through the map data broadcast, and moving the chain's end needs the flow from placement. The list insertion
+loop still misses setup on the routed database before the ECO rounds, by 0.180 ns, and the
+rounds' timing repair closes it. Three placement and repair changes were tried ([runs/closure.rst](runs/closure.rst));
+what limits the loop is that each list entry spans the band, so one cycle carries two broadcasts of about 1 mm.
+Global route and its repair do not repeat exactly at eight threads, so two runs of the same flow can end a few
+picoseconds apart. Release 1.0 (a `--release` run from a clean checkout) is not recorded yet.
 
-Known weaknesses: two mutants of `pkd` survive its bench. One inverts a bank-full term of the map port's ready, which
-only costs a cycle of `map_ready` because the interface does not bound how soon the port is ready again. The other
-changes a divider quotient of 128 into 127, which both round to an offset of 64, so no input can show it. At the test
-top three mutants on `scan_in` survive, because the RTL ties `scan_out` to 0; the scan chains are tested on the
-netlist by `make scan_shift`. The benches assert reset four edges after power-up, because a two-state simulator does
-not apply an asynchronous reset that is low from time zero (see [runs/signoff_pair.rst](runs/signoff_pair.rst)); a
-power-up with reset already low is therefore not simulated.
+Known weaknesses: one mutant of `pkd` survives its bench. It changes a divider quotient of 128 into 127, which both
+round to an offset of 64, so no input can show it. At the test top three mutants on `scan_in` survive, because the RTL
+ties `scan_out` to 0; the scan chains are tested on the netlist by `make scan_shift`. The benches assert reset four
+edges after power-up, because a two-state simulator does not apply an asynchronous reset that is low from time zero
+(see [runs/signoff_pair.rst](runs/signoff_pair.rst)); a power-up with reset already low is therefore not simulated.
+The `map_ready` check of the bench leaves open the edges whose value depends on when the gather issues an end-of-frame
+word, which the ports do not show.
 
 ## Tools
 
@@ -97,6 +104,10 @@ holds the test top's stages.
 | `make place` | synthesis to detailed placement in `build/pkd/` |
 | `make timing` | worst paths by group after placement |
 | `make image` | `runs/pkd_placed.png` |
+| `make views` | the hand-off views in `build/pkd/views/`, and `make views_commit` copies the committed ones to `views/` |
+| `make check_lef_antenna` | fails when a signal pin of the abstract has no antenna figure |
+| `make integration_figures` | `runs/integration_figures.rst` from the last whole run |
+| `make views_record` | sizes and checksums of the netlist, SPEF and GDS for the release record |
 
 `build/` holds every built file and is not committed. A stage reruns when the content of its inputs changes.
 
@@ -110,5 +121,6 @@ holds the test top's stages.
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/`, `scripts/` | the Yosys and OpenROAD stages and the project's own checks |
 | `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | specification, interface, floorplan and review |
+| `doc/` | specification, interface, floorplan, integration notes and review |
+| `views/` | the committed hand-off views: abstract, Liberty by corner and SDC by mode (generated) |
 | `runs/` | the run table and a record of each run that decided something |
