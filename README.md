@@ -69,7 +69,7 @@ loop still misses setup on the routed database before the ECO rounds, by 0.180 n
 rounds' timing repair closes it. Three placement and repair changes were tried ([runs/closure.rst](runs/closure.rst));
 what limits the loop is that each list entry spans the band, so one cycle carries two broadcasts of about 1 mm.
 Global route and its repair do not repeat exactly at eight threads, so two runs of the same flow can end a few
-picoseconds apart. Release 1.0 (a `--release` run from a clean checkout) is not recorded yet.
+picoseconds apart. Release 1.0 of `pkd` is recorded in [runs/release_1.0.rst](runs/release_1.0.rst): `signoff run --release` in a clean clone of commit 1f0345b, on the closure run's build, gives SIGNOFF PASS with 32 checks, the eight project faults each caught by its check.
 
 Known weaknesses: one mutant of `pkd` survives its bench. It changes a divider quotient of 128 into 127, which both
 round to an offset of 64, so no input can show it. At the test top three mutants on `scan_in` survive, because the RTL
