@@ -8,9 +8,10 @@ TopMetal1 straps. The abstract obstructs Metal1 to TopMetal1 over the whole macr
 crosses ``pkd`` on TopMetal2 only, which also carries its power straps.
 
 This note gives what the chip has to provide around each copy. The design is the RTL at ``LIST_DEPTH`` = 24. Unless
-a table says otherwise, its figures come from the sign-off runs of ``pkd`` and of the test top ``pkd_pair`` on commit
-ea0f354 and from the routed databases that those runs signed off. ``make integration_figures`` gathers them from
-the last whole run into ``runs/integration_figures.rst``, and where that file names a later run than this note, its
+a table says otherwise, its figures come from the whole sign-off run on commit 1434281 and from the routed databases
+that it signed off. That run started from an empty ``build/``, reran the ECO stages on commit 59cebdc and signed off
+``pkd`` and the test top ``pkd_pair`` on commit 0a235a2. ``make integration_figures`` gathers the figures from the
+last whole run into ``runs/integration_figures.rst``, and where that file names a later run than this note, its
 figures hold.
 
 Placement and the chain
@@ -62,14 +63,58 @@ table gives the layout for planning.
 The SRAM grid adds short TopMetal1 pieces of both nets at the outer edges of the SRAM rows (for example VDD at
 x = 17.42 and 1,836.86 um). They are part of the pins and can be left alone.
 
+Every signal pin switches through a cell of the macro's own placed at the pin. The chain pins all get the same cell
+at the same offset from the pin, fixed in four rows along each edge, so every hop sees the same load and drive:
+an ``sg13g2_buf_4`` drives each chain output, and each chain input is taken by an ``sg13g2_buf_2`` with an
+``sg13g2_antennanp`` beside it. Every other input pin also has an antenna diode beside its first gate, because the
+chip's antenna check cannot see the gate area inside the macro.
+
 Every signal pin of the abstract carries its antenna figures: the gate area behind an input, the diffusion area of
-an output's driver or of a diode on the pin's net, and the metal area inside the macro by layer. The chip's antenna
-check can therefore judge each net across the macro boundary.
+an output's driver or of the diode on an input's net, and the metal area inside the macro by layer. The chip's
+antenna check can therefore judge each net across the macro boundary. The cell figures are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - cell at the pin
+     - gate area (um2)
+     - diffusion area (um2)
+   * - ``chain_in_valid``, ``_last``, ``_frame``, ``_data`` and ``chain_out_ready``
+     - ``sg13g2_buf_2`` and diode
+     - 0.2132
+     - 2.0154
+   * - ``chain_out_valid``, ``_last``, ``_frame``, ``_data`` and ``chain_in_ready``
+     - ``sg13g2_buf_4``
+     - 0
+     - 1.4136
+   * - ``clk``
+     - ``sg13g2_buf_16`` and diode
+     - 1.4508
+     - 2.0154
+   * - ``map_*`` and ``coord_*`` inputs, ``rst_n``, ``scan_en``, ``test_mode``
+     - ``sg13g2_buf_1`` and diode
+     - 0.1807
+     - 2.0154
+   * - ``scan_in[0]`` to ``[7]``
+     - ``sg13g2_buf_2`` and diode (``scan_in[3]`` and ``[6]``: ``sg13g2_dlygate4sd3_1`` and diode)
+     - 0.2132 (0.1092)
+     - 2.0154
+   * - ``map_ready``, ``coord_ready``
+     - ``sg13g2_buf_1``
+     - 0
+     - 0.7086
+   * - ``scan_out[0]`` to ``[7]``
+     - ``sg13g2_buf_2``
+     - 0
+     - 0.7068
+
+``coord_data[13]`` is a reserved bit that reaches no gate, so its pin carries only the diode.
 
 Clock
 -----
 
-``clk`` enters through a ``sg13g2_buf_16`` at the pin and a tree of about 1,850 buffers and 199 clock gates. The
+``clk`` enters through a ``sg13g2_buf_16`` at the pin and a tree of about 1,880 buffers and 199 clock gates. The
 table gives the arrival of the rising edge at the 7,022 registers and the 8 SRAM clock pins, measured from the
 ``clk`` pin on the extracted layout, midway between the early and late derated arrivals.
 
@@ -82,25 +127,26 @@ table gives the arrival of the rising edge at the 7,022 registers and the 8 SRAM
      - latest sink (ns)
      - skew, SRAMs included (ns)
    * - slow, 1.08 V, 125 C
-     - 1.656
-     - 1.261
-     - 1.784
-     - 0.523
+     - 1.665
+     - 1.333
+     - 1.776
+     - 0.442
    * - typical, 1.20 V, 25 C
-     - 1.070
-     - 0.812
-     - 1.169
-     - 0.357
+     - 1.074
+     - 0.858
+     - 1.140
+     - 0.282
    * - fast, 1.32 V, -40 C
-     - 0.739
-     - 0.565
-     - 0.818
-     - 0.253
+     - 0.741
+     - 0.598
+     - 0.791
+     - 0.194
 
-The earliest sinks are SRAM clock pins, which are clocked about 0.3 ns ahead of their read registers on purpose, and
-``u_list.local_insert`` is clocked about 0.3 ns ahead of the mean. Without the SRAMs the skew at slow is 0.436 ns. The
-limits are 2.7 ns of insertion delay and 0.6 ns of skew. Neither early group is seen at the ports: the 307 registers
-behind the ports lie within 0.150 ns of the mean at slow (0.108 ns at typical, 0.068 ns at fast).
+The earliest sinks are SRAM clock pins, which are clocked 0.20 to 0.38 ns ahead of their read registers at slow on
+purpose. Without the SRAMs the registers span 1.515 to 1.776 ns at slow, a skew of 0.260 ns, and
+``u_list.local_insert``, which the tree also clocks early, lies among the earliest of them at 0.145 ns ahead of the
+mean. The limits are 2.7 ns of insertion delay and 0.6 ns of skew. The early SRAM clock is not seen at the ports, and
+the 305 registers behind the ports lie within 0.148 ns of the mean at slow (0.111 ns at typical, 0.075 ns at fast).
 
 The chip must balance two things against these arrivals:
 
@@ -108,10 +154,11 @@ The chip must balance two things against these arrivals:
   against the mean arrival at ``pkd``'s registers, not against the ``clk`` pin. The port budgets of the constraints
   count from that mean arrival.
 * Every copy has the same tree, so the four ``clk`` pins must be reached within the hop's hold margin of each other
-  (0.498 ns at fast, below in *Chain hops*), less the chip's own margin.
+  (0.409 ns at fast in flat timing of the extracted copies, 0.454 ns with the Liberty views, below in *Chain hops*),
+  less the chip's own margin.
 
 The Liberty views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``, so a top timed with
-them sees the same latency. On the bench's sustained workload the clock network takes 51% of the macro's power
+them sees the same latency. On the bench's sustained workload the clock network takes 50% of the macro's power
 (*Power* below).
 
 Reset
@@ -192,20 +239,20 @@ The sign-off run fed the grid at exactly these points, with ideal supplies, and 
      - worst point
    * - VDD
      - 114
-     - 1.50 mV, 0.125% of 1.20 V
+     - 1.12 mV, 0.093% of 1.20 V
      - 2%
-     - a clock buffer at (38.6, 737.6) um
+     - the ``clk`` port buffer at (13.7, 585.4) um
    * - VSS
      - 94
-     - 1.09 mV, 0.091%
+     - 0.695 mV, 0.058%
      - 2%
-     - a clock buffer at (992.9, 423.0) um
+     - a clock buffer at (397.2, 673.2) um
 
-On the test top, whose TopMetal2 straps are fed only at its west and east edges, the straps add at most 0.64 mV on
-VDD and 0.71 mV on VSS (0.053% and 0.059%) against the 1% of the level above.
+On the test top, whose TopMetal2 straps are fed only at its west and east edges (36 feed points on VDD, 34 on VSS),
+the straps add at most 0.628 mV on VDD and 0.707 mV on VSS (0.052% and 0.059%) against the 1% of the level above.
 
 On the bench's sustained workload at the typical corner (1.20 V, 25 C) and 120 MHz, 140 us or about 16,800 cycles,
-sign-off puts ``pkd`` at 15.08 mW, about 12.6 mA from VDD:
+sign-off puts ``pkd`` at 14.83 mW, about 12.4 mA from VDD:
 
 .. list-table::
    :header-rows: 1
@@ -214,19 +261,19 @@ sign-off puts ``pkd`` at 15.08 mW, about 12.6 mA from VDD:
      - power (mW)
      - share
    * - clock network
-     - 7.68
-     - 51.0%
+     - 7.44
+     - 50.1%
    * - registers
      - 5.58
-     - 37.0%
+     - 37.6%
    * - combinational logic
      - 1.45
-     - 9.6%
+     - 9.8%
    * - eight SRAMs
      - 0.37
-     - 2.4%
+     - 2.5%
    * - total
-     - 15.08
+     - 14.83
      - 100%
    * - leakage, within the parts above
      - 0.014
@@ -258,42 +305,57 @@ buffers. The test top ``pkd_pair`` builds exactly that hop between ``u_upper`` a
    * - load on each chain port
      - 200 fF
      - set by the routed wire
+   * - driver and receiver
+     - ``sg13g2_buf_4`` at every chain output, ``sg13g2_buf_2`` at every chain input
+     - the same cells
    * - edge at the receiving pin, rise and fall
-     - 0.62 and 0.51 ns at slow, 0.37 and 0.29 ns at typical, 0.22 and 0.19 ns at fast
-     - set by the routed wire
+     - 0.30 and 0.25 ns at slow, 0.18 and 0.15 ns at typical, 0.12 and 0.11 ns at fast, the mean of the 55 hop edges
+     - rise 0.247 to 0.311 ns and fall 0.210 to 0.267 ns at slow, 0.153 to 0.196 and 0.129 to 0.166 ns at typical,
+       0.101 to 0.131 and 0.090 to 0.120 ns at fast, in flat timing
    * - budgets
      - each copy leaves 5.4 ns of the 8.333 ns period to the outside of its chain ports, in and out
      -
 
-Sign-off of ``pkd_pair`` times the hops with ``pkd``'s Liberty views, in ``func`` with the 5% derates:
+Sign-off of ``pkd_pair`` times the hops with ``pkd``'s Liberty views, in ``func`` with the 5% derates. Flat timing
+of both copies' extracted netlists with the same derates finds 0.04 to 0.10 ns less hold slack than the views, so
+the chip should budget against the flat figures. In both, the worst setup path is ``chain_out_valid`` to
+``chain_in_valid`` and the worst hold path is ``chain_out_data[7]`` to ``chain_in_data[7]``.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - worst hop setup slack (ns)
-     - worst hop hold slack (ns)
+     - worst hop setup slack, views (ns)
+     - worst hop hold slack, views (ns)
+     - worst hop setup slack, flat (ns)
+     - worst hop hold slack, flat (ns)
    * - slow
-     - 4.684 (``chain_in_ready`` to ``chain_out_ready``)
-     - 1.433 (``chain_out_data[34]`` to ``chain_in_data[34]``)
+     - 5.001
+     - 1.234
+     - 4.864
+     - 1.131
    * - typical
-     - 6.065 (``chain_in_ready`` to ``chain_out_ready``)
-     - 0.827 (``chain_out_data[34]`` to ``chain_in_data[34]``)
+     - 6.187
+     - 0.732
+     - 6.096
+     - 0.669
    * - fast
-     - 6.806 (``chain_in_ready`` to ``chain_out_ready``)
-     - 0.498 (``chain_out_data[35]`` to ``chain_in_data[35]``)
+     - 6.860
+     - 0.454
+     - 6.799
+     - 0.409
 
 A hop that is longer than 1.2 mm, jogs, changes layer or passes a buffer no longer matches these assumptions, and
 the chip must check again:
 
-* the load on ``chain_out_*`` and ``chain_in_ready`` against the 200 fF that ``pkd``'s output drivers were signed off
-  with, and the slew at the receiving pin;
+* the load on ``chain_out_*`` and ``chain_in_ready`` against the 200 fF that ``pkd``'s ``sg13g2_buf_4`` drivers
+  were signed off with, and the slew at the receiving pin;
 * the hop's setup and hold slack on the chip's own extracted wires, at slow and fast, including the skew between the
   two copies' ``clk`` pins;
 * the edge at each receiving ``chain_in_*`` and ``chain_out_ready`` pin against the edges above. The views' setup and
-  hold arcs at those pins were measured with these edges, and the model check passes with 0.3% to spare at slow. A
-  slower edge (a longer wire) or a sharper one (a buffer) moves the arcs, so such a hop is timed flat on ``pkd.v`` with
-  the copies' SPEF and not with the Liberty views.
+  hold arcs at those pins were measured with these edges, and the model check passes with about 2% to spare at
+  every corner (*Hand-off views* below). A slower edge (a longer wire) or a sharper one (a buffer) moves the arcs, so
+  such a hop is timed flat on ``pkd.v`` with the copies' SPEF and not with the Liberty views.
 
 Test
 ----
@@ -334,53 +396,64 @@ capture ``test_mode`` bypasses the reset synchronizer (*Reset* above), and ``rst
      - last flop, before ``scan_out[i]``
    * - 0
      - 877
-     - ``u_map_writer.gen_bank[0].u_write_buffer.gen_entry[2].data[4]$_DFF_P_``
-     - ``u_map_writer.gen_bank[0].u_write_buffer.gen_entry[2].data[1]$_DFF_P_``
+     - ``u_bank0.read_data[0]$_DFF_P_``
+     - ``u_map_writer.port_data[30]$_DFFE_PP_``
    * - 1
      - 878
-     - ``u_map_writer.port_data[17]$_DFFE_PP_``
-     - ``u_map_writer.port_data[14]$_DFFE_PP_``
+     - ``u_map_writer.port_data[25]$_DFFE_PP_``
+     - ``u_map_writer.port_data[15]$_DFFE_PP_``
    * - 2
      - 878
      - ``u_map_writer.port_data[12]$_DFFE_PP_``
-     - ``u_map_writer.port_data[1]$_DFFE_PP_``
+     - ``u_map_writer.port_data[0]$_DFFE_PP_``
    * - 3
      - 878
-     - ``u_coord_ingress.gen_point[2].doppler_point[4]$_DFF_PN0_``
-     - ``u_coord_ingress.skid_data[6]$_DFFE_PP_``
+     - ``u_coord_ingress.gen_point[2].doppler_point[1]$_DFF_PN0_``
+     - ``u_coord_ingress.skid_data[3]$_DFFE_PP_``
    * - 4
      - 877
-     - ``u_coord_ingress.skid_data[15]$_DFFE_PP_``
-     - ``u_list.g_bank[0].u_bank.g_entry[18].value[21]$_DFF_PN0_``
+     - ``u_coord_ingress.skid_data[9]$_DFFE_PP_``
+     - ``u_list.g_bank[0].u_bank.g_entry[16].value[22]$_DFF_PN0_``
    * - 5
      - 878
-     - ``u_list.g_bank[1].u_bank.g_entry[15].value[20]$_DFF_PN0_``
-     - ``u_list.g_bank[1].u_bank.g_entry[12].value[21]$_DFF_PN0_``
+     - ``u_reset_sync.stage1$_DFF_P_``
+     - ``u_list.g_bank[1].u_bank.g_entry[11].value[17]$_DFF_PN0_``
    * - 6
      - 878
-     - ``u_list.g_bank[1].u_bank.g_entry[8].value[21]$_DFF_PN0_``
-     - ``u_map_writer.gen_bank[4].u_write_buffer.gen_entry[3].data[10]$_DFF_P_``
+     - ``u_list.g_bank[1].u_bank.g_entry[9].value[22]$_DFF_PN0_``
+     - ``u_map_writer.gen_bank[4].u_write_buffer.gen_entry[3].data[5]$_DFF_P_``
    * - 7
      - 878
-     - ``u_map_writer.gen_bank[4].u_write_buffer.gen_entry[2].data[3]$_DFF_P_``
-     - ``u_map_writer.gen_bank[4].u_write_buffer.gen_entry[2].data[2]$_DFF_P_``
+     - ``u_map_writer.gen_bank[4].u_write_buffer.gen_entry[3].data[0]$_DFF_P_``
+     - ``u_bank4.read_data[0]$_DFF_P_``
 
 A full load of the longest chain takes 878 shift cycles, 17.56 us at 50 MHz. The chains were traced in the routed
 database from each ``scan_out[i]`` back through the ``SCD`` pins and buffers to ``scan_in[i]``.
 
 The chip's test mode constrains ``pkd`` as ``pkd_shift.sdc`` does: ``clk`` at 20 ns, ``scan_en`` and ``test_mode`` held
 at 1, and every input (``rst_n`` and ``scan_in`` among them) and every output given half the period, 10 ns, from the
-mean clock arrival. Sign-off of ``pkd`` in that mode leaves 4.551 ns of setup slack at slow and 0.050 ns of hold
+mean clock arrival. Sign-off of ``pkd`` in that mode leaves 4.194 ns of setup slack at slow and 0.025 ns of hold
 slack at fast. Capture is not timed as a mode of its own: its data paths are those of ``func``, at 20 ns instead of
 8.333 ns, and its reset paths are those of shift. The Liberty views hold ``test_mode`` at 0, so at the chip they
 give the scan arcs (``scan_in``, ``scan_out``, ``scan_en``) but not ``rst_n``'s direct path to every register's
 reset. That path is timed inside ``pkd`` by its own shift mode, against ``rst_n`` arriving within the 10 ns.
 
+On the test top, ``scan_out[1]`` of each copy misses the test top's ``func`` output budget at slow, by 0.233 ns on
+``u_upper`` and by 0.232 ns on ``u_lower`` (the test top's ``scan_out[9]``), so the test top is not signed off.
+Chain 1 ends on ``u_map_writer.port_data[15]``, and ``scan_out[1]`` is tapped from that flop's map data
+broadcast, behind two ``sg13g2_buf_1`` with 1.2 to 1.4 ns of slew. That puts ``scan_out[1]`` 5.42 ns after the
+clock at slow, and the test top counts its test outputs from a register clock 0.34 ns earlier than ``pkd``'s own
+reference register. ``pkd``'s own sign-off meets the same budget by 0.25 ns, and in shift the output has 5.601 ns to
+spare on the test top. Ending the chain on a flop without that fanout, or tapping ``scan_out[1]`` from the flop's
+output directly, needs ``pkd``'s flow from placement again. The miss is listed with this cause in
+``signoff/pending``.
+
 Hand-off views
 --------------
 
-``make views`` writes them to ``build/pkd/views``, and the abstract, the timing models and the constraints are also
-kept in ``views/``:
+``make views`` builds every view below in ``build/pkd/views`` from the routed database. The abstract, the three
+timing models and the two constraint files are also committed in ``views/``. Sign-off compares them with each
+rebuild, and the whole sign-off run on commit 1434281 found them equal to the views that it built.
 
 .. list-table::
    :header-rows: 1
@@ -413,13 +486,14 @@ kept in ``views/``:
 Each Liberty file is written in an OpenROAD session with only its own corner loaded, because with several corners loaded
 every model takes the slow corner's clock-to-output. The constraints are read without their driving cells, which
 ``write_timing_model`` would count into every arc. The models are written with ``test_mode`` at 0 and ``scan_en`` free,
-and the chain inputs and ``chain_out_ready`` carry the hop edges of *Chain hops* above. ``write_timing_model`` leaves
-the derates out of the models, so the chip applies its own derates to ``pkd``'s arcs. The models include ``pkd``'s clock
-tree: each arc counts from the ``clk`` pin.
+and the chain inputs and ``chain_out_ready`` carry the hop edges of *Chain hops* above, the mean rise and fall
+edge of the 55 hops at each corner in the test top's flat timing. ``write_timing_model`` leaves the derates out of
+the models, so the chip applies its own derates to ``pkd``'s arcs. The models include ``pkd``'s clock tree: each arc
+counts from the ``clk`` pin.
 
 On the test top the models agree with flat timing of both copies' extracted netlists on all 110 hop paths (the worst
 setup and the worst hold path of each of the 55 hops), against the specification's 3%, as ``make pair_models`` found
-within the whole run of ea0f354:
+within the whole sign-off run on commit 1434281:
 
 .. list-table::
    :header-rows: 1
@@ -428,11 +502,11 @@ within the whole run of ea0f354:
      - worst difference, views against flat
      - paths beyond 3%
    * - slow
-     - +2.68% (``hop_data[40]``, hold)
+     - +0.91% (``hop_data[47]``, hold)
      - 0 of 110
    * - typical
-     - +2.55% (``hop_data[40]``, hold)
+     - -0.71% (``hop_data[20]``, hold)
      - 0 of 110
    * - fast
-     - +2.41% (``hop_data[40]``, hold)
+     - +0.89% (``hop_data[47]``, hold)
      - 0 of 110
