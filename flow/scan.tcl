@@ -107,6 +107,15 @@ proc synchronizer_flops {} {
     return $found
 }
 
+# Loads of a flop's Q, seen through buffers, before the chain joins its SCD pins.
+proc q_fanout {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    return [llength [net_loads $net]]
+}
+
 proc inst_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -161,15 +170,20 @@ proc stitch_scan_chains {} {
             lappend order [lindex $item 0]
         }
 
-        # R10: a chain never ends on a synchronizer flop; move it ahead of the last plain flop.
+        # R10: a chain never ends on a synchronizer flop. R24: nor on a flop whose Q drives more than
+        # $scan_tail_fanout loads, since repair_design then buffers that net and leaves scan_out behind a
+        # broadcast's buffers. The last flop that is neither moves to the end.
         set end [expr {[llength $order] - 1}]
-        while {[lindex $order $end] in $sync} {
+        while {$end >= 0 && ([lindex $order $end] in $sync || [q_fanout [lindex $order $end]] > $::scan_tail_fanout)} {
             incr end -1
         }
+        if {$end < 0} {
+            error "scan chain $chain has no flop to end on"
+        }
         if {$end < [llength $order] - 1} {
-            set plain [lindex $order $end]
+            set tail [lindex $order $end]
             set order [lreplace $order $end $end]
-            lappend order $plain
+            lappend order $tail
         }
 
         # scan_in buffer, the chain, the scan_out buffer
@@ -203,11 +217,12 @@ proc stitch_scan_chains {} {
         set out_buffer [new_buffer "scan_out_buffer_$chain" $x $y]
         [$out_buffer findITerm A] connect $previous
         [$out_buffer findITerm X] connect $out_net
-        lappend report [list $chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
+        lappend report [list $chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName] \
+            [q_fanout [lindex $order end]]]
     }
     foreach line [lsort -integer -index 0 $report] {
-        lassign $line chain length head tail
-        puts [format "scan chain %d: %d flops, %s ... %s" $chain $length $head $tail]
+        lassign $line chain length head tail fanout
+        puts [format "scan chain %d: %d flops, %s ... %s (%d loads besides scan_out)" $chain $length $head $tail $fanout]
     }
     return $report
 }

@@ -57,6 +57,9 @@ set eco_setup_margin 0.15
 
 # scan
 set scan_chains 8
+# A chain's last flop drives at most this many loads besides the chain, so that its scan_out tap stays on a
+# short, unbuffered net (R24).
+set scan_tail_fanout 4
 set scan_map {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
