@@ -1,12 +1,13 @@
 Bharani-PKD design review
 =========================
 
-The plan was read against the requirements by engineers who had no part in it, from three sides: ordinary operation,
-limits and mode changes, and the budgets. Each fault below was shown with a concrete case. The table keeps the failing
+The plan was read against the requirements from three sides: ordinary operation, limits and mode changes, and the
+budgets. Each fault below was shown with a concrete case. The table keeps the failing
 case, its severity, the fix that the specification now carries, and the test or run that covers it. R15 to R17 come from
 a second reading of the plan, which changed the chain's frame field, the reset of the handshake outputs and the tie rule
 at the Doppler wrap. R18 to R23 come from reading the first passing sign-off runs of both levels, where a figure passed
-only because the ECO round patched it or because the interface left a cycle open.
+only because the ECO round patched it or because the interface left a cycle open. R24 comes from the test top's
+first run on the views of that closure.
 
 Bench runs are named by their ``+test`` value in ``designs/pkd.json``.
 
@@ -159,3 +160,11 @@ Bench runs are named by their ``+test`` value in ``designs/pkd.json``.
      - The interface gives ``map_ready`` cycle by cycle (Map ready), the model predicts it, and the bench checks it at
        every edge.
      - bench ``frame_switch``, model test, sign-off ``mutants`` (29 of 30)
+   * - R24
+     - Scan chain 1 ends on ``u_map_writer.port_data[15]``, whose Q is the map data broadcast. Its ``scan_out``
+       buffer is one load of that net, so repair_design puts it behind two ``sg13g2_buf_1`` at 1.2 to 1.4 ns of
+       slew, and the test top's ``func`` budget on ``u_upper``'s ``scan_out[1]`` is missed by 0.233 ns.
+     - medium
+     - Stitching ends no chain on a flop whose Q drives more than four loads: the last flop of the chain's order that
+       drives four or fewer moves to its end, as a synchronizer flop does under R10.
+     - ``runs/scan_tail.rst``, the test top's output budgets
