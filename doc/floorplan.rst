@@ -285,9 +285,11 @@ flop under its own name with the same connections and ties ``SCE`` to ``scan_en`
 After global placement the 7,022 scan flops are cut into eight horizontal stripes of equal count. Each stripe is one
 chain, from ``scan_in[i]`` east along the upper half of the stripe and back west along the lower half to
 ``scan_out[i]``, so both ends are near the west edge. The chains hold 877 or 878 flops, and a shift at 50 MHz takes
-about 17.6 us. No chain ends on a flop of the reset synchronizer: if the last flop of a stripe is one, it is moved one
-place up. The flops of the synchronizer are found from the netlist, as those on the ``rst_n`` net and those fed
-straight from them. Every scan flop is on the one clock, and the clock gates open while ``scan_en`` is high, so
+about 17.6 us. No chain ends on a flop of the reset synchronizer, nor on a flop whose output drives more than four
+loads (counted through buffers): the last flop of the stripe's order that is neither moves to the chain's end, so
+``scan_out[i]`` is taken from a short net of its own and not from behind a broadcast's buffers (review R24). The
+flops of the synchronizer are found from the netlist, as those on the ``rst_n`` net and those fed straight from
+them. Every scan flop is on the one clock, and the clock gates open while ``scan_en`` is high, so
 the chains need no lockup latches.
 
 Routing

@@ -8,9 +8,9 @@ TopMetal1 straps. The abstract obstructs Metal1 to TopMetal1 over the whole macr
 crosses ``pkd`` on TopMetal2 only, which also carries its power straps.
 
 This note gives what the chip has to provide around each copy. The design is the RTL at ``LIST_DEPTH`` = 24. Unless
-a table says otherwise, its figures come from the whole sign-off run on commit 1434281 and from the routed databases
-that it signed off. That run started from an empty ``build/``, reran the ECO stages on commit 59cebdc and signed off
-``pkd`` and the test top ``pkd_pair`` on commit 0a235a2. ``make integration_figures`` gathers the figures from the
+a table says otherwise, its figures come from the whole sign-off run on commit b3a6905 and from the routed databases
+that it signed off. That run's build started from an empty ``build/`` on commit fe2b50c, which holds its flow; it signed
+off ``pkd`` on b3a6905 and the test top ``pkd_pair`` on commit a29fede (``runs/scan_tail.rst``). ``make integration_figures`` gathers the figures from the
 last whole run into ``runs/integration_figures.rst``, and where that file names a later run than this note, its
 figures hold.
 
@@ -127,26 +127,27 @@ table gives the arrival of the rising edge at the 7,022 registers and the 8 SRAM
      - latest sink (ns)
      - skew, SRAMs included (ns)
    * - slow, 1.08 V, 125 C
-     - 1.665
-     - 1.333
-     - 1.776
-     - 0.442
+     - 1.664
+     - 1.323
+     - 1.779
+     - 0.456
    * - typical, 1.20 V, 25 C
-     - 1.074
-     - 0.858
-     - 1.140
-     - 0.282
+     - 1.073
+     - 0.849
+     - 1.143
+     - 0.294
    * - fast, 1.32 V, -40 C
-     - 0.741
-     - 0.598
-     - 0.791
-     - 0.194
+     - 0.740
+     - 0.589
+     - 0.804
+     - 0.214
 
-The earliest sinks are SRAM clock pins, which are clocked 0.20 to 0.38 ns ahead of their read registers at slow on
-purpose. Without the SRAMs the registers span 1.515 to 1.776 ns at slow, a skew of 0.260 ns, and
-``u_list.local_insert``, which the tree also clocks early, lies among the earliest of them at 0.145 ns ahead of the
-mean. The limits are 2.7 ns of insertion delay and 0.6 ns of skew. The early SRAM clock is not seen at the ports, and
-the 305 registers behind the ports lie within 0.148 ns of the mean at slow (0.111 ns at typical, 0.075 ns at fast).
+The earliest sinks are SRAM clock pins (1.323 to 1.407 ns at slow), which the tree clocks ahead of their read
+registers on purpose. Without the SRAMs the registers span 1.517 to 1.779 ns at slow, a skew of 0.262 ns. In the
+closure run of commit 0a235a2 ``u_list.local_insert``, which the tree also clocks early, lay among the earliest
+registers at 0.145 ns ahead of the mean; that figure was not measured again. The limits are 2.7 ns of insertion
+delay and 0.6 ns of skew. The early SRAM clock is not seen at the ports, and the 308 registers behind the ports lie
+within 0.147 ns of the mean at slow (0.108 ns at typical, 0.073 ns at fast).
 
 The chip must balance two things against these arrivals:
 
@@ -154,7 +155,7 @@ The chip must balance two things against these arrivals:
   against the mean arrival at ``pkd``'s registers, not against the ``clk`` pin. The port budgets of the constraints
   count from that mean arrival.
 * Every copy has the same tree, so the four ``clk`` pins must be reached within the hop's hold margin of each other
-  (0.409 ns at fast in flat timing of the extracted copies, 0.454 ns with the Liberty views, below in *Chain hops*),
+  (0.403 ns at fast in flat timing of the extracted copies, 0.448 ns with the Liberty views, below in *Chain hops*),
   less the chip's own margin.
 
 The Liberty views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``, so a top timed with
@@ -244,7 +245,7 @@ The sign-off run fed the grid at exactly these points, with ideal supplies, and 
      - the ``clk`` port buffer at (13.7, 585.4) um
    * - VSS
      - 94
-     - 0.695 mV, 0.058%
+     - 0.707 mV, 0.059%
      - 2%
      - a clock buffer at (397.2, 673.2) um
 
@@ -252,7 +253,7 @@ On the test top, whose TopMetal2 straps are fed only at its west and east edges 
 the straps add at most 0.628 mV on VDD and 0.707 mV on VSS (0.052% and 0.059%) against the 1% of the level above.
 
 On the bench's sustained workload at the typical corner (1.20 V, 25 C) and 120 MHz, 140 us or about 16,800 cycles,
-sign-off puts ``pkd`` at 14.83 mW, about 12.4 mA from VDD:
+sign-off puts ``pkd`` at 14.84 mW, about 12.4 mA from VDD:
 
 .. list-table::
    :header-rows: 1
@@ -261,11 +262,11 @@ sign-off puts ``pkd`` at 14.83 mW, about 12.4 mA from VDD:
      - power (mW)
      - share
    * - clock network
-     - 7.44
+     - 7.43
      - 50.1%
    * - registers
-     - 5.58
-     - 37.6%
+     - 5.59
+     - 37.7%
    * - combinational logic
      - 1.45
      - 9.8%
@@ -273,7 +274,7 @@ sign-off puts ``pkd`` at 14.83 mW, about 12.4 mA from VDD:
      - 0.37
      - 2.5%
    * - total
-     - 14.83
+     - 14.84
      - 100%
    * - leakage, within the parts above
      - 0.014
@@ -310,7 +311,7 @@ buffers. The test top ``pkd_pair`` builds exactly that hop between ``u_upper`` a
      - the same cells
    * - edge at the receiving pin, rise and fall
      - 0.30 and 0.25 ns at slow, 0.18 and 0.15 ns at typical, 0.12 and 0.11 ns at fast, the mean of the 55 hop edges
-     - rise 0.247 to 0.311 ns and fall 0.210 to 0.267 ns at slow, 0.153 to 0.196 and 0.129 to 0.166 ns at typical,
+     - rise 0.246 to 0.311 ns and fall 0.210 to 0.267 ns at slow, 0.153 to 0.196 and 0.129 to 0.166 ns at typical,
        0.101 to 0.131 and 0.090 to 0.120 ns at fast, in flat timing
    * - budgets
      - each copy leaves 5.4 ns of the 8.333 ns period to the outside of its chain ports, in and out
@@ -319,7 +320,8 @@ buffers. The test top ``pkd_pair`` builds exactly that hop between ``u_upper`` a
 Sign-off of ``pkd_pair`` times the hops with ``pkd``'s Liberty views, in ``func`` with the 5% derates. Flat timing
 of both copies' extracted netlists with the same derates finds 0.04 to 0.10 ns less hold slack than the views, so
 the chip should budget against the flat figures. In both, the worst setup path is ``chain_out_valid`` to
-``chain_in_valid`` and the worst hold path is ``chain_out_data[7]`` to ``chain_in_data[7]``.
+``chain_in_valid``, and the worst hold path is ``chain_out_data[43]`` to ``chain_in_data[43]`` (``[44]`` in flat
+timing at slow).
 
 .. list-table::
    :header-rows: 1
@@ -330,20 +332,20 @@ the chip should budget against the flat figures. In both, the worst setup path i
      - worst hop setup slack, flat (ns)
      - worst hop hold slack, flat (ns)
    * - slow
-     - 5.001
-     - 1.234
-     - 4.864
-     - 1.131
+     - 5.048
+     - 1.227
+     - 4.911
+     - 1.124
    * - typical
-     - 6.187
-     - 0.732
-     - 6.096
-     - 0.669
+     - 6.225
+     - 0.727
+     - 6.135
+     - 0.663
    * - fast
-     - 6.860
-     - 0.454
-     - 6.799
-     - 0.409
+     - 6.887
+     - 0.448
+     - 6.825
+     - 0.403
 
 A hop that is longer than 1.2 mm, jogs, changes layer or passes a buffer no longer matches these assumptions, and
 the chip must check again:
@@ -397,15 +399,15 @@ capture ``test_mode`` bypasses the reset synchronizer (*Reset* above), and ``rst
    * - 0
      - 877
      - ``u_bank0.read_data[0]$_DFF_P_``
-     - ``u_map_writer.port_data[30]$_DFFE_PP_``
+     - ``u_map_writer.gen_bank[0].u_write_buffer.gen_entry[3].data[5]$_DFF_P_``
    * - 1
      - 878
      - ``u_map_writer.port_data[25]$_DFFE_PP_``
-     - ``u_map_writer.port_data[15]$_DFFE_PP_``
+     - ``u_coord_ingress.gen_point[8].range_point[5]$_DFF_PN1_``
    * - 2
      - 878
      - ``u_map_writer.port_data[12]$_DFFE_PP_``
-     - ``u_map_writer.port_data[0]$_DFFE_PP_``
+     - ``u_coord_ingress.gen_point[8].doppler_point[2]$_DFF_PN0_``
    * - 3
      - 878
      - ``u_coord_ingress.gen_point[2].doppler_point[1]$_DFF_PN0_``
@@ -428,32 +430,28 @@ capture ``test_mode`` bypasses the reset synchronizer (*Reset* above), and ``rst
      - ``u_bank4.read_data[0]$_DFF_P_``
 
 A full load of the longest chain takes 878 shift cycles, 17.56 us at 50 MHz. The chains were traced in the routed
-database from each ``scan_out[i]`` back through the ``SCD`` pins and buffers to ``scan_in[i]``.
+database from each ``scan_out[i]`` back through the ``SCD`` pins and buffers to ``scan_in[i]``. No chain ends on a
+reset synchronizer flop or on a flop whose output drives more than four loads, so each ``scan_out[i]`` is taken
+from a short net of its own by one buffer.
 
 The chip's test mode constrains ``pkd`` as ``pkd_shift.sdc`` does: ``clk`` at 20 ns, ``scan_en`` and ``test_mode`` held
 at 1, and every input (``rst_n`` and ``scan_in`` among them) and every output given half the period, 10 ns, from the
-mean clock arrival. Sign-off of ``pkd`` in that mode leaves 4.194 ns of setup slack at slow and 0.025 ns of hold
+mean clock arrival. Sign-off of ``pkd`` in that mode leaves 4.252 ns of setup slack at slow and 0.026 ns of hold
 slack at fast. Capture is not timed as a mode of its own: its data paths are those of ``func``, at 20 ns instead of
 8.333 ns, and its reset paths are those of shift. The Liberty views hold ``test_mode`` at 0, so at the chip they
 give the scan arcs (``scan_in``, ``scan_out``, ``scan_en``) but not ``rst_n``'s direct path to every register's
 reset. That path is timed inside ``pkd`` by its own shift mode, against ``rst_n`` arriving within the 10 ns.
 
-On the test top, ``scan_out[1]`` of each copy misses the test top's ``func`` output budget at slow, by 0.233 ns on
-``u_upper`` and by 0.232 ns on ``u_lower`` (the test top's ``scan_out[9]``), so the test top is not signed off.
-Chain 1 ends on ``u_map_writer.port_data[15]``, and ``scan_out[1]`` is tapped from that flop's map data
-broadcast, behind two ``sg13g2_buf_1`` with 1.2 to 1.4 ns of slew. That puts ``scan_out[1]`` 5.42 ns after the
-clock at slow, and the test top counts its test outputs from a register clock 0.34 ns earlier than ``pkd``'s own
-reference register. ``pkd``'s own sign-off meets the same budget by 0.25 ns, and in shift the output has 5.601 ns to
-spare on the test top. Ending the chain on a flop without that fanout, or tapping ``scan_out[1]`` from the flop's
-output directly, needs ``pkd``'s flow from placement again. The miss is listed with this cause in
-``signoff/pending``.
+On the test top every ``scan_out`` meets the test top's ``func`` output budget: ``u_upper``'s ``scan_out[1]``, the
+port that missed it by 0.233 ns while chain 1 ended on a map port register behind the map data broadcast's buffers,
+has 2.744 ns to spare at slow (``runs/scan_tail.rst``).
 
 Hand-off views
 --------------
 
 ``make views`` builds every view below in ``build/pkd/views`` from the routed database. The abstract, the three
 timing models and the two constraint files are also committed in ``views/``. Sign-off compares them with each
-rebuild, and the whole sign-off run on commit 1434281 found them equal to the views that it built.
+rebuild, and the whole sign-off run on commit b3a6905 found them equal to the views that it built.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +491,7 @@ counts from the ``clk`` pin.
 
 On the test top the models agree with flat timing of both copies' extracted netlists on all 110 hop paths (the worst
 setup and the worst hold path of each of the 55 hops), against the specification's 3%, as ``make pair_models`` found
-within the whole sign-off run on commit 1434281:
+within the whole sign-off run on commit b3a6905:
 
 .. list-table::
    :header-rows: 1
@@ -502,11 +500,11 @@ within the whole sign-off run on commit 1434281:
      - worst difference, views against flat
      - paths beyond 3%
    * - slow
-     - +0.91% (``hop_data[47]``, hold)
+     - +0.95% (``hop_data[47]``, hold)
      - 0 of 110
    * - typical
      - -0.71% (``hop_data[20]``, hold)
      - 0 of 110
    * - fast
-     - +0.89% (``hop_data[47]``, hold)
+     - +0.93% (``hop_data[47]``, hold)
      - 0 of 110

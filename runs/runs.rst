@@ -136,6 +136,15 @@ DRC the detailed router's markers.
      - 0
      - 0
      - 865,148
+   * - chains end on flops of four loads or fewer, from an empty build (:doc:`scan_tail`)
+     - b3a6905 (flow fe2b50c), 7579c5f (RTL)
+     - second ECO round, sign-off
+     - +0.146
+     - 0
+     - 0.026
+     - 0
+     - 0
+     - 865,206
 
 Runs of pkd_pair
 ----------------
@@ -169,6 +178,12 @@ the record gives.
      - ``SIGNOFF OPEN``, 28 passed, ``slack`` open
      - -0.233 (``scan_out[1]``, ``func``)
      - +0.084
+     - 0
+   * - whole sign-off run with the chains' new tails (:doc:`scan_tail`)
+     - ``pkd`` of flow fe2b50c
+     - ``SIGNOFF PASS``, 29 passed
+     - +0.384
+     - +0.087
      - 0
 
 RTL freeze is declared at the RTL of commit 7579c5f: the passing sign-off run of ``pkd`` calls for no RTL change. From

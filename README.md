@@ -16,9 +16,10 @@ at the south edge over the gap in each SRAM row.
 
 The placed figures come from a clean clone of commit 8fef36b (RTL of e8a9ea3) run by `.ci/run`, with timing after
 detailed placement, an ideal clock and placement parasitics. The routed, sign-off and model check figures come from
-`make signoff RECORD=1`, started from an empty `build/` on commit 1434281 and, after the ECO rounds changed, finished
-on commit 0a235a2 (flow of 59cebdc, RTL of 7579c5f), where only the ECO rounds, the views and the checks ran again
-([runs/closure.rst](runs/closure.rst)). Sign-off's figures are in `runs/signoff.csv`. Timing is at the slow corner
+one build that started from an empty `build/` with `make final` on commit fe2b50c (the flow; RTL of 7579c5f), whose
+views are committed as b3a6905. `make signoff RECORD=1` on b3a6905 signed `pkd` off; the test top signed off in
+`make pair_signoff RECORD=1` on commit a29fede, once its stale pending row was removed
+([runs/scan_tail.rst](runs/scan_tail.rst)). Sign-off's figures are in `runs/signoff.csv`. Timing is at the slow corner
 (1.08 V, 125 C) in `func` unless the row says otherwise, with scan flops, clock gates, 5% derates and 0.25 ns setup
 uncertainty in.
 
@@ -31,11 +32,11 @@ uncertainty in.
 | setup after placement | at least -0.42 ns | -0.019 ns | [runs/placement_k24.rst](runs/placement_k24.rst) |
 | starting utilization | 52% of the area left by SRAMs and halos | 51.9% | `make floorplan` |
 | outline | at most 2,141,745 um2 of die (goal), about 1.6 : 1 | 2,141,745 um2 (1,845.60 x 1,160.46 um), core 1.598 : 1 | whole sign-off run |
-| setup, routed, after the ECO rounds | at least 0 in every mode and corner | +0.167 ns (slow, `func`); the list insertion loop is at -0.180 ns before the ECO rounds | whole sign-off run |
-| hold, routed | at least 0 | +0.025 ns (fast) | whole sign-off run |
-| clock tree | at most 2.7 ns insertion, 0.6 ns skew | 1.665 ns mean insertion, 0.260 ns skew (sign-off); 1.716 ns and 0.472 ns at placement (`make check_clock_tree`) | whole sign-off run |
+| setup, routed, after the ECO rounds | at least 0 in every mode and corner | +0.146 ns (slow, `func`); before the ECO rounds the interpolator's `entry_data[23]` is at -0.188 ns and the list insertion loop at -0.15 ns | whole sign-off run |
+| hold, routed | at least 0 | +0.026 ns (fast) | whole sign-off run |
+| clock tree | at most 2.7 ns insertion, 0.6 ns skew | 1.664 ns mean insertion, 0.262 ns skew (sign-off); 1.715 ns and 0.472 ns after the tree (`make check_clock_tree`) | whole sign-off run |
 | slew, capacitance, fanout | Liberty's and the SDC's | no miss | whole sign-off run |
-| static IR drop at the chip's 114 VDD and 94 VSS feed points | at most 2% per rail | VDD 1.12 mV (0.093%), VSS 0.695 mV (0.058%) | whole sign-off run |
+| static IR drop at the chip's 114 VDD and 94 VSS feed points | at most 2% per rail | VDD 1.12 mV (0.093%), VSS 0.707 mV (0.059%) | whole sign-off run |
 | power on the workload | | 14.8 mW at typical, 7.4 mW of it in the clock | whole sign-off run |
 | DRC, LVS, antennas, router | no marker | 0, clean, 0, 0 | whole sign-off run |
 | equivalence, RTL against netlist, crossings, gate-level bench | pass | pass | whole sign-off run |
@@ -44,32 +45,36 @@ uncertainty in.
 | scan shift through eight chains | every chain shifts its pattern | pass, 877 to 878 flops a chain | `make scan_shift` |
 | four-state reset | no control output unknown after reset | pass | `make four_state` |
 | antenna figures in the abstract | every signal pin | 194 of 194 (129 inputs, each with a diode) | `make check_lef_antenna` |
-| Liberty views against flat timing | within 3% on every chain hop, without derates | pass at slow, typical and fast; worst +0.91% (`hop_data[47]` hold, slow) | `make pair_models` |
-| test top `pkd_pair`, every check in both modes | SIGNOFF PASS | open: 28 checks pass; `u_upper`'s `scan_out[1]` misses the `func` budget by 0.233 ns (`signoff/pending`); setup elsewhere at least +1.26 ns at typical, hold +0.084 ns; 27 of 30 mutants | `make pair_signoff` |
+| Liberty views against flat timing | within 3% on every chain hop, without derates | pass at slow, typical and fast; worst +0.95% (`hop_data[47]` hold, slow) | `make pair_models` |
+| test top `pkd_pair`, every check in both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +0.384 ns (slow), hold +0.087 ns (fast), `scan_out[1]` +2.744 ns; static drop VDD 0.628 mV, VSS 0.707 mV; 27 of 30 mutants | `make pair_signoff` |
 
 ## Status
 
-`pkd` is signed off: `make signoff RECORD=1` on commit 0a235a2 gives SIGNOFF PASS with 30 checks, the outline goal
-among them, and the project's own checks in that target pass. The test top `pkd_pair` is not signed off: its run
-gives SIGNOFF OPEN with 28 checks passed and one slack item listed in `signoff/pending` (`u_upper`'s `scan_out[1]` in
-`func`, see [runs/closure.rst](runs/closure.rst)). RTL freeze stands at the RTL of commit 7579c5f, and no RTL change
-has been made since. The outline is fixed at 1,845.60 x 1,160.46 um.
+Both levels are signed off on one build from an empty `build/`. `make signoff RECORD=1` on commit b3a6905 gives
+SIGNOFF PASS for `pkd` with 30 checks, the outline goal among them, and the project's own checks in that target pass.
+In that run the test top failed only because its pending row for `u_upper`'s `scan_out[1]` no longer matched a
+failure; with the row removed (commit a29fede), `make pair_signoff RECORD=1` gives SIGNOFF PASS with 29 checks, and
+`signoff/pending` is empty. RTL freeze stands at the RTL of commit 7579c5f, and no RTL change has been made since. The
+outline is fixed at 1,845.60 x 1,160.46 um.
 
-Closed: the specification (`doc/spec.rst`, `doc/interface.rst`, with `map_ready` now given cycle by cycle), the
-review table (`doc/design_review.rst`), the floorplan and integration notes, the reference model, the RTL of every unit
-at full size, the testbenches of both levels, the constraints of both modes, the flow from synthesis to GDS with its
-two ECO rounds, the hand-off views (committed in `views/`, with antenna figures in the abstract) and the test top, the
+Closed: the specification (`doc/spec.rst`, `doc/interface.rst`, with `map_ready` given cycle by cycle), the review
+table (`doc/design_review.rst`), the floorplan and integration notes, the reference model, the RTL of every unit at
+full size, the testbenches of both levels, the constraints of both modes, the flow from synthesis to GDS with its two
+ECO rounds, the hand-off views (committed in `views/`, with antenna figures in the abstract) and the test top, the
 project's own checks (floorplan and scan, port resets, clock tree, scan shift, four-state reset, flat timing, model
 check and the abstract's antenna figures), and RTL freeze. The ECO round's SRAM output and enable mends find nothing:
-the read registers now sit at their SRAM pins and every enable driver beside its gate (review R18 and R19).
+the read registers sit at their SRAM pins and every enable driver beside its gate (review R18 and R19). No scan chain
+ends on a flop that drives more than four loads, so every `scan_out` is taken from a short net of its own (R24).
 
-Open: the test top's `scan_out[1]` item above. Scan chain 1 now ends on a map port register whose scan output
-passes through the map data broadcast, and moving the chain's end needs the flow from placement. The list insertion
-loop still misses setup on the routed database before the ECO rounds, by 0.180 ns, and the
-rounds' timing repair closes it. Three placement and repair changes were tried ([runs/closure.rst](runs/closure.rst));
-what limits the loop is that each list entry spans the band, so one cycle carries two broadcasts of about 1 mm.
-Global route and its repair do not repeat exactly at eight threads, so two runs of the same flow can end a few
-picoseconds apart. Release 1.0 of `pkd` is recorded in [runs/release_1.0.rst](runs/release_1.0.rst): `signoff run --release` in a clean clone of commit 1f0345b, on the closure run's build, gives SIGNOFF PASS with 32 checks, the eight project faults each caught by its check.
+Open: the list insertion loop still misses setup on the routed database before the ECO rounds, by 0.15 ns in the run
+above, and the rounds' timing repair closes it. Three placement and repair changes were tried
+([runs/closure.rst](runs/closure.rst)); what limits the loop is that each list entry spans the band, so one cycle
+carries two broadcasts of about 1 mm. Global route and its repair do not repeat exactly at eight threads, so two runs
+of the same flow can end a few picoseconds apart. The specification's limits for the test top give no `cells`
+(sign-off's size check takes the 64,000 of two copies from `signoff/pkd_pair.toml`) and name only the clock `clk`.
+Release 1.0 of `pkd` is recorded in [runs/release_1.0.rst](runs/release_1.0.rst): `signoff run --release` in a clean
+clone of commit 1f0345b, on the closure run's build (before the scan tail change), gives SIGNOFF PASS with 32 checks,
+the eight project faults each caught by its check.
 
 Known weaknesses: one mutant of `pkd` survives its bench. It changes a divider quotient of 128 into 127, which both
 round to an offset of 64, so no input can show it. At the test top three mutants on `scan_in` survive, because the RTL
