@@ -72,9 +72,10 @@ above, and the rounds' timing repair closes it. Three placement and repair chang
 carries two broadcasts of about 1 mm. Global route and its repair do not repeat exactly at eight threads, so two runs
 of the same flow can end a few picoseconds apart. The specification's limits for the test top give no `cells`
 (sign-off's size check takes the 64,000 of two copies from `signoff/pkd_pair.toml`) and name only the clock `clk`.
-Release 1.0 of `pkd` is recorded in [runs/release_1.0.rst](runs/release_1.0.rst): `signoff run --release` in a clean
-clone of commit 1f0345b, on the closure run's build (before the scan tail change), gives SIGNOFF PASS with 32 checks,
-the eight project faults each caught by its check.
+Release 1.1 of `pkd` is recorded in [runs/release_1.1.rst](runs/release_1.1.rst): `signoff run --release` in a clean
+clone of commit 639ce53, on the scan tail run's build, gives SIGNOFF PASS with 32 checks, the eight project faults
+each caught by its check. It replaces release 1.0 ([runs/release_1.0.rst](runs/release_1.0.rst)), whose views
+predate the scan tail change.
 
 Known weaknesses: one mutant of `pkd` survives its bench. It changes a divider quotient of 128 into 127, which both
 round to an offset of 64, so no input can show it. At the test top three mutants on `scan_in` survive, because the RTL
