@@ -32,7 +32,7 @@ uncertainty in.
 | setup after placement | at least -0.42 ns | -0.019 ns | [runs/placement_k24.rst](runs/placement_k24.rst) |
 | starting utilization | 52% of the area left by SRAMs and halos | 51.9% | `make floorplan` |
 | outline | at most 2,141,745 um2 of die (goal), about 1.6 : 1 | 2,141,745 um2 (1,845.60 x 1,160.46 um), core 1.598 : 1 | whole sign-off run |
-| setup, routed, after the ECO rounds | at least 0 in every mode and corner | +0.146 ns (slow, `func`); before the ECO rounds the interpolator's `entry_data[23]` is at -0.188 ns and the list insertion loop at -0.15 ns | whole sign-off run |
+| setup, routed, after the ECO rounds | at least 0 in every mode and corner | +0.146 ns (slow, `func`), and +0.074 ns in the rebuild of 0b795b8; before the ECO rounds the interpolator's `entry_data[23]` is at -0.188 ns and the list insertion loop at -0.15 ns | whole sign-off run |
 | hold, routed | at least 0 | +0.026 ns (fast) | whole sign-off run |
 | clock tree | at most 2.7 ns insertion, 0.6 ns skew | 1.664 ns mean insertion, 0.262 ns skew (sign-off); 1.715 ns and 0.472 ns after the tree (`make check_clock_tree`) | whole sign-off run |
 | slew, capacitance, fanout | Liberty's and the SDC's | no miss | whole sign-off run |
@@ -50,12 +50,18 @@ uncertainty in.
 
 ## Status
 
-Both levels are signed off on one build from an empty `build/`. `make signoff RECORD=1` on commit b3a6905 gives
-SIGNOFF PASS for `pkd` with 30 checks, the outline goal among them, and the project's own checks in that target pass.
-In that run the test top failed only because its pending row for `u_upper`'s `scan_out[1]` no longer matched a
-failure; with the row removed (commit a29fede), `make pair_signoff RECORD=1` gives SIGNOFF PASS with 29 checks, and
-`signoff/pending` is empty. RTL freeze stands at the RTL of commit 7579c5f, and no RTL change has been made since. The
-outline is fixed at 1,845.60 x 1,160.46 um.
+Both levels were signed off on one build from an empty `build/`, and that build does not repeat. `make signoff
+RECORD=1` on commit b3a6905 gives SIGNOFF PASS for `pkd` with 30 checks, the outline goal among them, on the build
+that `make final` made from an empty `build/` on commit fe2b50c, and with the stale pending row removed (commit
+a29fede) `make pair_signoff RECORD=1` gives SIGNOFF PASS with 29 checks for the test top. A second `make signoff`, in
+a clean clone of commit 0b795b8 from an empty `build/`, gave SIGNOFF FAIL at both levels. `pkd` failed on `rebuilt`
+alone, because all six committed views differ from the rebuilt ones (antenna areas in the LEF, 221 to 287 Liberty
+entries, and the SDCs' mean-arrival reference register). Its setup was +0.074 ns (-0.169 ns before the ECO rounds,
++0.055 ns after the first), hold +0.027 ns and power 14.83 mW. The test top failed on `levels` alone, since `pkd`
+had failed, and its model check passed (+0.96% slow, -0.72% typical, +0.95% fast). The logs of that run are not kept
+in this repository. So release 1.1 cannot be rebuilt from its own commit, and the table's figures are those of one
+build. RTL freeze stands at the RTL of commit 7579c5f, and no RTL change has been made since. The outline is fixed at
+1,845.60 x 1,160.46 um.
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`, with `map_ready` given cycle by cycle), the review
 table (`doc/design_review.rst`), the floorplan and integration notes, the reference model, the RTL of every unit at
@@ -69,8 +75,8 @@ ends on a flop that drives more than four loads, so every `scan_out` is taken fr
 Open: the list insertion loop still misses setup on the routed database before the ECO rounds, by 0.15 ns in the run
 above, and the rounds' timing repair closes it. Three placement and repair changes were tried
 ([runs/closure.rst](runs/closure.rst)); what limits the loop is that each list entry spans the band, so one cycle
-carries two broadcasts of about 1 mm. Global route and its repair do not repeat exactly at eight threads, so two runs
-of the same flow can end a few picoseconds apart. The specification's limits for the test top give no `cells`
+carries two broadcasts of about 1 mm. Two builds of one commit from an empty `build/` do not end on the same
+layout, so the committed views of one build fail `rebuilt` in the next. The specification's limits for the test top give no `cells`
 (sign-off's size check takes the 64,000 of two copies from `signoff/pkd_pair.toml`) and name only the clock `clk`.
 Release 1.1 of `pkd` is recorded in [runs/release_1.1.rst](runs/release_1.1.rst): `signoff run --release` in a clean
 clone of commit 639ce53, on the scan tail run's build, gives SIGNOFF PASS with 32 checks, the eight project faults
