@@ -191,6 +191,23 @@ image_routed:
 	STAGE=final IMAGE=runs/pkd_routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(B)/image_routed.log 2>&1
 	$(PYTHON) flow/png_levels.py runs/pkd_routed.png
 
+# Units in colour, with their table, from the routed or the placed database as it stands
+.PHONY: image_units image_units_placed
+image_units:
+	@mkdir -p $(B)
+	DB=$(B)/final.odb OUT=$(B)/units $(OPENROAD) scripts/unit_dump.tcl > $(B)/unit_dump.log 2>&1 \
+		|| { tail -5 $(B)/unit_dump.log; exit 1; }
+	$(PYTHON) scripts/unit_table.py $(B)/units --label $(B)/final.odb --json $(B)/units/units.json | tee $(B)/units/units.txt
+	$(PYTHON) scripts/unit_picture.py $(B)/units runs/pkd_units.png --title "pkd, routed"
+
+image_units_placed:
+	@mkdir -p $(B)
+	DB=$(B)/5_place.odb OUT=$(B)/units_placed $(OPENROAD) scripts/unit_dump.tcl > $(B)/unit_dump_placed.log 2>&1 \
+		|| { tail -5 $(B)/unit_dump_placed.log; exit 1; }
+	$(PYTHON) scripts/unit_table.py $(B)/units_placed --label $(B)/5_place.odb | tee $(B)/units_placed/units.txt
+	$(PYTHON) scripts/unit_picture.py $(B)/units_placed runs/pkd_units_placed.png \
+		--title "pkd, placed"
+
 # ---------------------------------------------------------------------------
 # simulation, the project's own checks and CI
 

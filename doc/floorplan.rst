@@ -96,6 +96,192 @@ is free inside it. Its target density is 0.60, a little above the starting 52%, 
 pull together while the resizer still finds room for its buffers. Placement is timing-driven and routability-driven.
 After repair and legalization the placed cell area is 874,446 um2 (52,317 cells, 43,193 without buffers).
 
+Units in the band
+-----------------
+
+The table gives where each unit's cells lie in the routed database of release 1.1 (the scan tail build of commit
+fe2b50c), from ``make image_units``. A register, clock gate or named cell belongs to the unit in its instance path.
+Synthesis names the logic between registers ``_N_``, so such a cell, and every repair buffer, is counted with the unit
+that takes most of its output's loads. Logic that feeds both list banks, the key compare among it, counts as list
+control. Areas are standard-cell areas, so the SRAMs are not in the bank row, and x and y give the 10% and 90% points
+of the cells' centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - cell area (um2)
+     - x (um)
+     - y (um)
+   * - map writer
+     - 280
+     - 50
+     - 5,414
+     - 17 to 350
+     - 607 to 868
+   * - write buffers
+     - 3,466
+     - 1,408
+     - 103,871
+     - 216 to 1,569
+     - 251 to 909
+   * - coordinate ingress
+     - 1,352
+     - 645
+     - 44,420
+     - 61 to 357
+     - 622 to 815
+   * - gather
+     - 2,488
+     - 427
+     - 44,839
+     - 242 to 1,568
+     - 236 to 924
+   * - SRAM capture logic (``u_bank0`` to ``u_bank7``)
+     - 1,836
+     - 272
+     - 31,535
+     - 191 to 1,651
+     - 221 to 939
+   * - crossbar
+     - 2,041
+     - 202
+     - 28,719
+     - 994 to 1,187
+     - 607 to 747
+   * - peak test
+     - 1,220
+     - 102
+     - 16,350
+     - 1,200 to 1,373
+     - 626 to 743
+   * - dividers and tables
+     - 2,849
+     - 246
+     - 38,061
+     - 1,458 to 1,788
+     - 633 to 784
+   * - interpolator
+     - 3,824
+     - 397
+     - 57,509
+     - 179 to 1,597
+     - 667 to 856
+   * - result queue
+     - 3,515
+     - 877
+     - 77,212
+     - 527 to 1,021
+     - 690 to 856
+   * - list bank 0
+     - 8,300
+     - 1,176
+     - 131,300
+     - 276 to 1,607
+     - 346 to 561
+   * - list bank 1
+     - 7,182
+     - 1,176
+     - 121,174
+     - 250 to 1,596
+     - 342 to 569
+   * - list control and key compare
+     - 5,692
+     - 23
+     - 51,109
+     - 561 to 1,575
+     - 316 to 592
+   * - chain in
+     - 660
+     - 109
+     - 12,084
+     - 858 to 942
+     - 747 to 1068
+   * - chain out
+     - 683
+     - 108
+     - 12,554
+     - 761 to 953
+     - 59 to 350
+   * - clock tree
+     - 2,246
+     - 0
+     - 87,450
+     - 253 to 1,494
+     - 263 to 902
+
+The list is half of the logic. Its two banks lie in a flat layer across the south half of the band and a second,
+thinner one in the north, so each entry's 48 registers spread from x = 250 to 1,600 um. The interpolator is pulled
+between the coordinate ingress on the west edge and its dividers at the east end.
+
+The bits passing between units are counted as the signal nets whose driver lies in one unit and a load in the other.
+Scan links, ``scan_en`` and the core reset are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - nets
+   * - write buffers
+     - gather
+     - 1,413
+   * - list control
+     - list bank 0
+     - 1,067
+   * - list control
+     - list bank 1
+     - 1,007
+   * - list bank 0
+     - list control
+     - 754
+   * - list bank 1
+     - list control
+     - 696
+   * - coordinate ingress
+     - interpolator
+     - 535
+   * - gather
+     - banks
+     - 364
+   * - banks
+     - crossbar
+     - 256
+   * - crossbar
+     - peak test
+     - 167
+   * - peak test
+     - interpolator
+     - 73
+   * - peak test
+     - divider and tables
+     - 64
+   * - interpolator
+     - result queue
+     - 66
+   * - result queue
+     - list bank 0
+     - 2
+   * - chain in
+     - list bank 1
+     - 6
+   * - chain in
+     - list bank 0
+     - 6
+   * - list bank 1
+     - chain out
+     - 78
+   * - list bank 0
+     - chain out
+     - 50
+
+Each list entry's registers span 1,036 to 1,716 um in x, 1,510 um on average. ``stays_ahead[i]`` reaches entry
+``i`` of both banks, so its wire is at least the half perimeter of their box, which is 1,268 to 1,765 um (1,625 um
+on average). One insertion cycle carries the target bank select across the compare and then ``stays_ahead`` across
+the entries, and these two broadcasts are why the insertion loop misses setup before the ECO rounds.
+
 Pins
 ----
 

@@ -6,11 +6,12 @@ cells that a CFAR engine flagged in one range slice of the range-Doppler power m
 the frame in a sorted list. Four copies stand in a column and merge their lists down the chain. The macro is built in
 IHP SG13G2 at 120 MHz around eight 512x32 single-port SRAMs that hold two frames of the map.
 
-![placed pkd](runs/pkd_placed.png)
+![routed pkd, units in colour](runs/pkd_units.png)
 
-The placed `pkd` at `LIST_DEPTH` = 24: the SRAM rows along the north and south edges face their pins to the logic band,
-the map, coordinate, clock, reset and scan pins are on the west edge, and the chain enters at the north edge and leaves
-at the south edge over the gap in each SRAM row.
+The routed `pkd` of release 1.1 at `LIST_DEPTH` = 24, drawn by `make image_units` with each unit in its own colour.
+The SRAM rows along the north and south edges face their pins to the logic band, the map, coordinate, clock, reset and
+scan pins are on the west edge, and the chain enters at the north edge and leaves at the south edge over the gap in
+each SRAM row. The list covers half of the band, and its entries stretch across it.
 
 ## Targets and results
 
@@ -59,8 +60,10 @@ alone, because all six committed views differ from the rebuilt ones (antenna are
 entries, and the SDCs' mean-arrival reference register). Its setup was +0.074 ns (-0.169 ns before the ECO rounds,
 +0.055 ns after the first), hold +0.027 ns and power 14.83 mW. The test top failed on `levels` alone, since `pkd`
 had failed, and its model check passed (+0.96% slow, -0.72% typical, +0.95% fast). The logs of that run are not kept
-in this repository. So release 1.1 cannot be rebuilt from its own commit, and the table's figures are those of one
-build. RTL freeze stands at the RTL of commit 7579c5f, and no RTL change has been made since. The outline is fixed at
+in this repository. A third build, from an empty `build/` in another clean clone of 0b795b8 on this machine at the
+Makefile's eight threads, repeated the release build exactly: every stage database, the DEF and the six views are
+equal byte for byte, and `signoff run --only rebuilt` passes on it ([runs/repeat.rst](runs/repeat.rst)). What made the
+failed rebuild differ is not known, since its thread count and machine are not recorded. RTL freeze stands at the RTL of commit 7579c5f, and no RTL change has been made since. The outline is fixed at
 1,845.60 x 1,160.46 um.
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`, with `map_ready` given cycle by cycle), the review
@@ -75,8 +78,8 @@ ends on a flop that drives more than four loads, so every `scan_out` is taken fr
 Open: the list insertion loop still misses setup on the routed database before the ECO rounds, by 0.15 ns in the run
 above, and the rounds' timing repair closes it. Three placement and repair changes were tried
 ([runs/closure.rst](runs/closure.rst)); what limits the loop is that each list entry spans the band, so one cycle
-carries two broadcasts of about 1 mm. Two builds of one commit from an empty `build/` do not end on the same
-layout, so the committed views of one build fail `rebuilt` in the next. The specification's limits for the test top give no `cells`
+carries two broadcasts of about 1 mm. One rebuild of release 1.1 from an empty `build/` failed `rebuilt` for a cause
+that is not known; a second one on this machine repeated it exactly. The specification's limits for the test top give no `cells`
 (sign-off's size check takes the 64,000 of two copies from `signoff/pkd_pair.toml`) and name only the clock `clk`.
 Release 1.1 of `pkd` is recorded in [runs/release_1.1.rst](runs/release_1.1.rst): `signoff run --release` in a clean
 clone of commit 639ce53, on the scan tail run's build, gives SIGNOFF PASS with 32 checks, the eight project faults
