@@ -27,6 +27,7 @@ export TMPDIR := /tmp
 DESIGN_JSON ?= designs/pkd.json
 LIST_DEPTH ?=
 export THREADS ?= 8
+export UNIT_FENCES ?= 0
 export BUILD_DIR := build/pkd
 export SDC_FILE := constraints/pkd.sdc
 export LIST_DEPTH
@@ -48,7 +49,7 @@ define stage
 	if [ $$status -ne 0 ]; then grep -E -i "^error|\] error|error:" $(B)/$(1).log | tail -5; exit $$status; fi
 endef
 
-OPENROAD_SCRIPTS := flow/common.tcl flow/settings.tcl $(SDC_FILE)
+OPENROAD_SCRIPTS := flow/common.tcl flow/settings.tcl flow/regions.tcl $(SDC_FILE)
 
 .PHONY: synth floorplan pdn global_place place timing
 synth: $(B)/synth.v
@@ -74,8 +75,9 @@ $(B)/3_pdn.key: $(B)/2_floorplan.key flow/pdn.tcl $(OPENROAD_SCRIPTS) FORCE
 $(B)/3_pdn.odb: $(B)/3_pdn.key | $(B)/2_floorplan.odb
 	$(call stage,3_pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(B)/4_global_place.key: $(B)/3_pdn.key flow/global_place.tcl flow/scan.tcl $(OPENROAD_SCRIPTS) FORCE
-	$(call key,$(filter-out FORCE,$^),threads=$(THREADS))
+$(B)/4_global_place.key: $(B)/3_pdn.key flow/global_place.tcl flow/spares.tcl flow/unit_plan.tcl flow/scan.tcl \
+		$(OPENROAD_SCRIPTS) FORCE
+	$(call key,$(filter-out FORCE,$^),threads=$(THREADS) fences=$(UNIT_FENCES))
 $(B)/4_global_place.odb: $(B)/4_global_place.key | $(B)/3_pdn.odb
 	$(call stage,4_global_place,$(OPENROAD) flow/global_place.tcl)
 
@@ -172,12 +174,13 @@ flow_ci: place check_floorplan check_floorplan_fault signoff_early
 check_floorplan: $(B)/5_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# The same check on a copy spoiled in memory (a mirrored SRAM, a moved chain pin, a cut scan link) must fail.
+# The same check on a copy spoiled in memory (a mirrored SRAM, a moved chain pin, a cut scan link, a removed spare
+# cluster) must fail.
 check_floorplan_fault: $(B)/5_place.odb
 	@if DAMAGE=1 $(OPENROAD) scripts/check_floorplan.tcl > $(B)/check_floorplan_fault.log 2>&1; then \
 		echo "check_floorplan passed a spoiled design"; exit 1; fi
 	@grep -E "^(FAIL|DAMAGE)" $(B)/check_floorplan_fault.log
-	@for item in macros/bank0 pins/chain scan/all; do \
+	@for item in macros/bank0 pins/chain scan/all spares/count spares/reach; do \
 		grep -q "^FAIL  $$item " $(B)/check_floorplan_fault.log || { echo "no failure of $$item"; exit 1; }; done
 	@echo "check_floorplan fails on the spoiled design, as it should"
 

@@ -282,6 +282,94 @@ Each list entry's registers span 1,036 to 1,716 um in x, 1,510 um on average. ``
 on average). One insertion cycle carries the target bank select across the compare and then ``stays_ahead`` across
 the entries, and these two broadcasts are why the insertion loop misses setup before the ECO rounds.
 
+Spare cells
+-----------
+
+The band carries 792 spare cells, so that a late fix can be made in metal only. They stand in 72 clusters, and each
+cluster holds one cell of every kind below and the three tie cells that hold their inputs. ``flow/spares.tcl``
+places them before global placement, fixed on row sites, so the placer works around them. Kinds, pitch and reach are
+set under ``# spares`` in ``flow/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - area (um2)
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 7.26
+   * - ``nand2``
+     - ``sg13g2_nand2_2``
+     - 10.89
+   * - ``nor2``
+     - ``sg13g2_nor2_2``
+     - 10.89
+   * - ``aoi21``
+     - ``sg13g2_a21oi_2``
+     - 14.52
+   * - ``oai21``
+     - ``sg13g2_o21ai_1``
+     - 9.07
+   * - ``mux2``
+     - ``sg13g2_mux2_2``
+     - 19.96
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 14.52
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 63.50
+   * - ``tielow0``, ``tielow1``, ``tiehigh0``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3 x 7.26
+
+A cluster is 11 cells and 172.37 um2 in two rows about 23 um wide. The grid pitch is at most 150 um, so the band,
+1,830.24 um wide and 722.66 um tall, takes 14 columns of 130.73 um and 5 rows of 144.53 um, with a cluster at the
+centre of each grid cell. The column count is rounded up to an even number, so no column falls on the middle of the
+core, where the chain nets cross the band. The chain registers also fill the two gaps between the SRAMs beyond the
+band, so each gap gets one more cluster, halfway between the band and the chain port cells. That makes 72 clusters,
+792 cells and 12,410 um2, 1.6% of the cell area at the start of placement. The spares are added after the outline is
+sized and are left out of the cell counts, so the outline does not change with them.
+
+Every point of the band lies within 137.6 um (Manhattan, to a cluster centre) of a cluster, and the floorplan check
+holds every register to 140 um. No cluster touches a halo, the read register rows along the band's edges or the
+chain port rows.
+
+A spare is named ``spare_<column>_<row>_<kind>``, with column 0 at the west edge and row 0 at the south edge of the
+band (``spare_3_2_nand2``, for example), and the gap clusters are ``spare_gap_north_<kind>`` and
+``spare_gap_south_<kind>``. A query for ``spare_*`` at the start of the name finds every spare and nothing else, since
+the chain slices' own registers (``u_chain_in.spare_data``) carry the hierarchy in front.
+
+The NOR2's inputs are tied high and every other input low, so the series transistors of each gate are off. Each tie
+cell drives at most 8 inputs, the kit's fanout limit, and its net is named after its cluster (``spare_3_2_low0``).
+Gate outputs are left open. Gates and ties are do-not-touch once their supplies are connected, because the resizer
+would otherwise remove a cell without loads. The spare flip-flops are not: the scan stitch and the tree builder
+rewire them, and a do-not-touch cell refuses that. Each takes ``clk`` before the tree is built, so the tree balances
+it with the other registers, ``RESET_B`` from the core reset net and ``SCE`` from the scan enable net that
+``u_list.local_insert`` uses, and its ``D`` is tied low. To the stitch they are ordinary scan flops, so all 72 lie
+on the chains, which then hold 886 or 887 flops. Two chains end on a spare flop, which is allowed, since its output
+drives nothing but the chain.
+
+Spares and timing were compared at eight threads, in a trial build of this flow against the release 1.1 build,
+which has none. The difference is within what one placement differs from the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1, no spares
+     - with spares
+   * - cells after detailed placement (without buffers)
+     - 45,018 (37,516)
+     - 45,577 (38,236), 792 of them spares
+   * - worst setup after detailed placement
+     - +0.03 ns
+     - -0.03 ns
+   * - worst setup at global route, slow
+     - -0.084 ns
+     - +0.037 ns
+
 Pins
 ----
 
@@ -517,6 +605,12 @@ SRAM that is unplaced, off the grid, outside the core, overlapping or turned wro
 ``check_power_grid`` runs on both nets after the grid and again after detailed placement. ``make check_floorplan``
 holds the placed design and ``flow/settings.tcl`` to the targets above: the settings, the starting utilization within
 one point of 52%, the aspect ratio within 0.02 of 1.6, the SRAM orientations and rows, no cell inside a halo, the pin
-edges and the chain pin pairs, no shape on TopMetal2, and eight chains that together hold every scan flop and end at
-their ``scan_out``. ``make check_floorplan_fault`` runs the same check on a copy with a mirrored SRAM, a moved chain
-pin and a cut scan link, and passes only if the check fails on all three.
+edges and the chain pin pairs, no shape on TopMetal2, eight chains that together hold every scan flop and end at
+their ``scan_out``, and the spares: the clusters and kinds (``spares/count``), every spare fixed on a free row site
+(``spares/place``), every input tied within the fanout limit and every gate output open (``spares/ties``), every
+register within 140 um of a cluster (``spares/reach``), and every spare flop on a chain (``spares/chains``). In a
+build with unit fences it also holds every fenced cell inside its fence and each list entry's registers within
+700 um (``units/*``). ``make check_floorplan_fault`` runs the same check on a copy with a mirrored SRAM, a moved chain
+pin, a cut scan link, a removed spare cluster and a list register moved to the west edge, and passes only if the
+check fails on the SRAM, the chain pin, the chains and the spares. The ``units`` items fail on it too when the build
+has fences.

@@ -446,6 +446,22 @@ On the test top every ``scan_out`` meets the test top's ``func`` output budget: 
 port that missed it by 0.233 ns while chain 1 ended on a map port register behind the map data broadcast's buffers,
 has 2.744 ns to spare at slow (``runs/scan_tail.rst``).
 
+Spare cells
+-----------
+
+``pkd`` carries 792 spare cells for metal-only fixes, in 72 clusters of 11. Each cluster has one ``sg13g2_inv_2``,
+``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2``, ``sg13g2_buf_4``
+and ``sg13g2_sdfrbpq_1``, and two ``sg13g2_tielo`` and one ``sg13g2_tiehi`` that tie their inputs. Seventy clusters
+stand on a 14 x 5 grid over the standard-cell band and one in each chain gap, and every register is within 140 um
+(Manhattan) of one. They are named ``spare_<column>_<row>_<kind>`` (``spare_gap_north_<kind>`` and
+``spare_gap_south_<kind>`` in the gaps), so ``spare_*`` finds them all. The spares are fixed and on the supplies,
+and their gate outputs are open. To use a gate, its inputs are taken off the tie net and joined to the fix's nets,
+and its output is routed to its load, on the metal and via layers alone. The spare flip-flops are clocked by the tree
+and reset by the core reset, with ``D`` tied low, and each is on a scan chain. A fix that takes one leaves it on
+its chain unless it rewires ``SCD`` or ``Q``, and the chain must then be stitched round it and ``make scan_shift``
+run on the new netlist. The spares add no pins. An ECO on them is signed off
+with a ``[frozen]`` table that keeps ``base_layers``, with ``except = ["spare*"]`` for the spares whose pins change.
+
 Hand-off views
 --------------
 

@@ -155,6 +155,7 @@ foreach register $early_registers {
 }
 
 # legal placement
+puts "cells joining their unit's fence: [join_groups]"
 detailed_placement
 check_placement -verbose
 

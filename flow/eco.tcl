@@ -119,6 +119,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+puts "cells joining their unit's fence: [join_groups]"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

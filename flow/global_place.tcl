@@ -94,10 +94,24 @@ foreach buffer $chain_buffers {
     $buffer setDoNotTouch 1
 }
 
+# spare cells
+source [file join [file dirname [info script]] spares.tcl]
+
+# unit fences
+# A trial that stays off unless UNIT_FENCES=1 (runs/unit_plan.rst).
+if {$unit_fences} {
+    source [file join [file dirname [info script]] unit_plan.tcl]
+}
+
 # placement
 # Timing-driven so the SRAM read and list-insertion nets pull their ends together; routability-driven so the
-# crossbar's fan-in below the SRAM rows does not crowd Metal2.
-global_placement -density $place_density -timing_driven -routability_driven
+# crossbar's fan-in below the SRAM rows does not crowd Metal2. With fences, the resizer's buffers from global
+# placement would join no fence and the placer diverged with them (GPL-0307), so only its net weights are kept.
+if {$unit_fences} {
+    global_placement -density $place_density -timing_driven -routability_driven -keep_resize_below_overflow 0
+} else {
+    global_placement -density $place_density -timing_driven -routability_driven
+}
 foreach register $read_registers {
     $register setPlacementStatus PLACED
 }

@@ -23,6 +23,7 @@ repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 repair_design {*}$electrical_margins
 connect_supplies
 global_route -start_incremental
+puts "cells joining their unit's fence: [join_groups]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/9_groute_congestion_repair.rpt
 

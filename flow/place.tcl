@@ -15,6 +15,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000
 connect_supplies
 
 # legal placement
+puts "cells joining their unit's fence: [join_groups]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -25,6 +25,7 @@ repair_design {*}$electrical_margins
 connect_supplies
 
 # legal placement
+puts "cells joining their unit's fence: [join_groups]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

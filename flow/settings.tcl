@@ -41,6 +41,34 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # room for the resizer's buffers.
 set place_density 0.60
 
+# unit fences, a trial switched on by UNIT_FENCES=1
+set unit_fences [expr {[info exists ::env(UNIT_FENCES)] && $::env(UNIT_FENCES)}]
+# Fences hold their cells at this fill, and the list's fence stands this far from the interpolator's. The strips
+# along the SRAM halos, eight rows each, stay outside every fence.
+set unit_fill 0.58
+# The ingress is mostly registers and port buffers, so its fence is filled more, to leave the west end of the
+# band to the write buffers of banks 0 and 4.
+set ingress_fill 0.70
+set unit_gap 20.0
+set sram_strip 30.24
+
+# spares
+# One of each kind per cluster, on a grid of at most this pitch over the band and one cluster in each chain gap.
+# Every register must lie within spare_reach (Manhattan, to a cluster's centre) of a cluster.
+set spare_pitch 150.0
+set spare_reach 140.0
+set spare_kinds {
+    inv sg13g2_inv_2
+    nand2 sg13g2_nand2_2
+    nor2 sg13g2_nor2_2
+    aoi21 sg13g2_a21oi_2
+    oai21 sg13g2_o21ai_1
+    mux2 sg13g2_mux2_2
+    buf sg13g2_buf_4
+    flop sg13g2_sdfrbpq_1
+}
+set spare_tie_fanout 8
+
 # repair
 # Sign-off times the slow corner with 12% more capacitance than the flow's extraction and holds the SRAM inputs
 # to 0.595 ns of slew, which the weakest scan flop misses by a little across the halo. A margin of 20% on slew

@@ -100,9 +100,23 @@ if {[setting DAMAGE 0]} {
     odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
     foreach inst [$block getInsts] {
         set scd [$inst findITerm SCD]
-        if {$scd ne "NULL" && [$scd getNet] ne "NULL"} {
+        if {$scd ne "NULL" && [$scd getNet] ne "NULL" && ![$inst isDoNotTouch]} {
             $scd disconnect
             break
+        }
+    }
+    puts "DAMAGE: one list entry register moved to the west edge of the core"
+    foreach inst [$block getInsts] {
+        if {[string match {u_list.g_bank\[0\].u_bank.g_entry\[5\].value*} [string map {\\ ""} [$inst getName]]]} {
+            $inst setLocation [expr {[$core xMin] + 4800}] [[$inst getBBox] yMin]
+            break
+        }
+    }
+    puts "DAMAGE: spare cluster 0_0 removed"
+    foreach inst [$block getInsts] {
+        if {[string match spare_0_0_* [$inst getName]]} {
+            $inst setDoNotTouch 0
+            odb::dbInst_destroy $inst
         }
     }
 }
@@ -262,6 +276,7 @@ source $root/flow/scan.tcl
 set synchronizer_names [lmap inst [synchronizer_flops] {$inst getName}]
 set chained 0
 set chains 0
+set chained_flops [dict create]
 for {set i 0} {$i < $target_chains} {incr i} {
     set bterm [$block findBTerm "scan_in\[$i\]"]
     set out [$block findBTerm "scan_out\[$i\]"]
@@ -283,6 +298,7 @@ for {set i 0} {$i < $target_chains} {incr i} {
         }
         incr length
         set ends [[[lindex $scd 0] getInst] getName]
+        dict set chained_flops $ends $i
         set net [[[[lindex $scd 0] getInst] findITerm Q] getNet]
     }
     if {$branched} {
@@ -297,6 +313,251 @@ for {set i 0} {$i < $target_chains} {incr i} {
     }
 }
 verdict [expr {$chained == $scan_flops && $chains == $target_chains}] scan/all "$chained of $scan_flops scan flops in $chains chains"
+
+# spare cells
+set spare_clusters [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([^_]+_[^_]+)_(.+)$} [$inst getName] -> cluster kind]} {
+        dict lappend spare_clusters $cluster [list $kind $inst]
+    }
+}
+# The grid is counted on the floorplan's own SRAM rows, so a spoiled SRAM does not change it.
+set start_core [$start_block getCoreArea]
+set start_bottom [$start_core yMin]
+set start_top [$start_core yMax]
+foreach inst [$start_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] == [$start_core yMax]} {
+        set start_top [expr {min($start_top, [$box yMin] - round($halo_pin_side * $scale))}]
+    } else {
+        set start_bottom [expr {max($start_bottom, [$box yMax] + round($halo_pin_side * $scale))}]
+    }
+}
+set columns [expr {int(ceil([$start_core dx] / ($spare_pitch * $scale)))}]
+if {$columns % 2} {
+    incr columns
+}
+set rows [expr {int(ceil(($start_top - $start_bottom) / ($spare_pitch * $scale)))}]
+set expected [expr {$columns * $rows + 2}]
+set spares {}
+set wrong_kinds {}
+dict for {cluster members} $spare_clusters {
+    set kinds {}
+    foreach member $members {
+        lassign $member kind inst
+        lappend spares $inst
+        if {[string match tie* $kind]} {
+            set ok [expr {[[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}}]
+        } else {
+            set ok [expr {[dict exists $spare_kinds $kind] && [dict get $spare_kinds $kind] eq [[$inst getMaster] getName]}]
+            lappend kinds $kind
+        }
+        if {!$ok} {
+            lappend wrong_kinds [$inst getName]
+        }
+    }
+    if {[lsort $kinds] ne [lsort [dict keys $spare_kinds]]} {
+        lappend wrong_kinds $cluster
+    }
+}
+verdict [expr {[dict size $spare_clusters] == $expected && ![llength $wrong_kinds]}] spares/count \
+    "[llength $spares] cells in [dict size $spare_clusters] of $expected clusters, [llength $wrong_kinds] with other kinds [lrange $wrong_kinds 0 4]"
+
+# Spares sit on a row site in the row's orientation, inside the core, clear of the halos, of the four rows of
+# chain port cells at each end of the gap and of the two read register rows along each side of the band.
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set reserved [list \
+    [list [$core xMin] [expr {[$core yMax] - 4 * $row_height}] [$core xMax] [$core yMax]] \
+    [list [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + 4 * $row_height}]] \
+    [list [$core xMin] [expr {$band_top - 2 * $row_height}] [$core xMax] $band_top] \
+    [list [$core xMin] $band_bottom [$core xMax] [expr {$band_bottom + 2 * $row_height}]]]
+foreach keepout $keepouts {
+    lappend reserved [lrange $keepout 1 4]
+}
+set misplaced {}
+foreach inst $spares {
+    set box [$inst getBBox]
+    set legal 0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$box xMax] <= [$row_box xMax]
+                && ([$box xMin] - [$row_box xMin]) % [[$row getSite] getWidth] == 0 && [$row getOrient] eq [$inst getOrient]} {
+            set legal 1
+        }
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        set legal 0
+    }
+    foreach area $reserved {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            set legal 0
+        }
+    }
+    if {!$legal} {
+        lappend misplaced [$inst getName]
+    }
+}
+verdict [expr {![llength $misplaced]}] spares/place "[llength $misplaced] spare cells off a free row site [lrange $misplaced 0 4]"
+
+# Every input is tied or on the clock, reset, scan enable or chain; gate outputs are open.
+set loose {}
+foreach inst $spares {
+    set flop [expr {[$inst findITerm SCD] ne "NULL"}]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            set ok [expr {$net ne "NULL"}]
+            if {$ok && [[$iterm getMTerm] getName] ni {CLK RESET_B SCE SCD}} {
+                set driver [$net getFirstOutput]
+                set ok [expr {$driver ne "NULL" && [string match spare_*_tie* [[$driver getInst] getName]]
+                    && [llength [$net getITerms]] <= $spare_tie_fanout + 1}]
+            }
+        } else {
+            set ok [expr {$flop || [string match *_tie* [$inst getName]] || $net eq "NULL"}]
+        }
+        if {!$ok} {
+            lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {!$flop && ![$inst isDoNotTouch]} {
+        lappend loose "[$inst getName] (not do-not-touch)"
+    }
+}
+verdict [expr {![llength $loose]}] spares/ties "[llength $loose] spare pins loose [lrange $loose 0 4]"
+
+# reach
+set centres {}
+dict for {cluster members} $spare_clusters {
+    set x0 [$core xMax]
+    set y0 [$core yMax]
+    set x1 [$core xMin]
+    set y1 [$core yMin]
+    foreach member $members {
+        set box [[lindex $member 1] getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    lappend centres [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
+set registers 0
+set worst 0
+set worst_register ""
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]]} continue
+    incr registers
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest inf
+    foreach {cx cy} $centres {
+        set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+    }
+    if {$nearest > $worst} {
+        set worst $nearest
+        set worst_register [$inst getName]
+    }
+}
+verdict [expr {$worst <= round($spare_reach * [$block getDbUnitsPerMicron])}] spares/reach \
+    [format "%d registers, farthest %.1f um from a spare cluster (limit %.1f um): %s" \
+        $registers [um $worst] $spare_reach $worst_register]
+
+set unchained {}
+foreach inst $spares {
+    if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chained_flops [$inst getName]]} {
+        lappend unchained [$inst getName]
+    }
+}
+verdict [expr {![llength $unchained]}] spares/chains "[llength $unchained] spare flops off the scan chains [lrange $unchained 0 4]"
+
+# unit plan: every planned unit inside its fence, and every list entry's registers within the span
+# The fences and their members are the ones that global placement saved in the database. A build without fences
+# (UNIT_FENCES=0, the default) has none of these items, and the check says so.
+set target_entry_span 700.0
+set plan {
+    list_fence {u_list.*} {u_list.u_queue.*}
+    interp_fence {u_interp.* u_list.u_queue.*} {}
+    ingress_fence {u_map_writer.* u_coord_ingress.*} {*u_write_buffer*}
+}
+set seeds {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isSequential] || [string match *_gate.* $name]} {
+        lappend seeds $inst
+    }
+}
+if {![llength [$block getRegions]]} {
+    puts "NOTE  units                  no fences in this build (UNIT_FENCES=0): unit plan items not checked"
+} else {
+    foreach {fence patterns except} $plan {
+        set group [$block findGroup $fence]
+        if {$group eq "NULL" || [$group getRegion] eq "NULL" || [llength [[$group getRegion] getBoundaries]] != 1} {
+            verdict 0 units/$fence "no fence with one box"
+            continue
+        }
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        set outside {}
+        foreach inst [$group getInsts] {
+            set cell [$inst getBBox]
+            if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+                lappend outside [$inst getName]
+            }
+        }
+        set strays {}
+        foreach inst $seeds {
+            set name [$inst getName]
+            set member 0
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    set member 1
+                }
+            }
+            foreach pattern $except {
+                if {[string match $pattern $name]} {
+                    set member 0
+                }
+            }
+            if {$member && [$inst getGroup] ne $group} {
+                lappend strays $name
+            }
+        }
+        verdict [expr {![llength $outside] && ![llength $strays]}] units/$fence [format \
+            "%d cells, x %.1f to %.1f um, y %.1f to %.1f um; %d outside it, %d of its registers not in it %s" \
+            [llength [$group getInsts]] [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]] \
+            [llength $outside] [llength $strays] [lrange [concat $outside $strays] 0 2]]
+    }
+
+    set entries {}
+    foreach inst $seeds {
+        if {[regexp {^u_list\.g_bank\\?\[(\d)\\?\]\.u_bank\.g_entry\\?\[(\d+)\\?\]\.value} [$inst getName] -> bank entry]} {
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set key $bank.$entry
+            if {![dict exists $entries $key]} {
+                dict set entries $key [list $x $x]
+            }
+            lassign [dict get $entries $key] low high
+            dict set entries $key [list [expr {min($low, $x)}] [expr {max($high, $x)}]]
+        }
+    }
+    set widest 0
+    set widest_entry ""
+    dict for {key span} $entries {
+        set width [expr {[lindex $span 1] - [lindex $span 0]}]
+        if {$width > $widest} {
+            set widest $width
+            set widest_entry $key
+        }
+    }
+    verdict [expr {[dict size $entries] == 2 * 24 && [um $widest] <= $target_entry_span}] units/entries [format \
+        "%d list entries, widest register span %.1f um (bank.entry %s), limit %.1f um" \
+        [dict size $entries] [um $widest] $widest_entry $target_entry_span]
+}
 
 if {$failures} {
     puts "floorplan check: $failures failed"
