@@ -92,7 +92,7 @@ Band
 ----
 
 The band runs from y = 218.90 um to 941.56 um, between the two rows' halos, across the whole core width. The placer
-is free inside it. Its target density is 0.60, a little above the starting 52%, so the list and the crossbar can
+is free inside it, around the spare cells. Its target density is 0.60, a little above the starting 52%, so the list and the crossbar can
 pull together while the resizer still finds room for its buffers. Placement is timing-driven and routability-driven.
 After repair and legalization the placed cell area is 874,446 um2 (52,317 cells, 43,193 without buffers).
 
@@ -281,6 +281,47 @@ Each list entry's registers span 1,036 to 1,716 um in x, 1,510 um on average. ``
 ``i`` of both banks, so its wire is at least the half perimeter of their box, which is 1,268 to 1,765 um (1,625 um
 on average). One insertion cycle carries the target bank select across the compare and then ``stays_ahead`` across
 the entries, and these two broadcasts are why the insertion loop misses setup before the ECO rounds.
+
+Unit fences
+-----------
+
+``flow/unit_plan.tcl`` holds a plan that places the list as one block on the chain column, between the chain pins,
+the interpolator with its dividers, tables and result queue between it and the west edge, and the map writer and
+coordinate ingress at the west pins. Each unit gets an exclusive fence across the band, between strips of eight rows
+along the SRAM halos that stay free for the cells at the SRAM pins, sized from its cells' area at a fill of 0.58
+(0.70 for the ingress, which is mostly registers). Named cells are found by instance path, and an unnamed cell joins
+a fence when all its loads lie in it. The plan is a trial and is off unless ``UNIT_FENCES=1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fence
+     - cells
+     - cell area (um2)
+     - x (um)
+     - y (um)
+   * - ``list_fence``
+     - 16,499
+     - 262,179
+     - 581.5 to 1,264.1
+     - 249.1 to 911.3
+   * - ``interp_fence``
+     - 9,062
+     - 163,799
+     - 135.0 to 561.5
+     - 249.1 to 911.3
+   * - ``ingress_fence``
+     - 1,240
+     - 46,819
+     - 7.7 to 108.7
+     - 249.1 to 911.3
+
+In the trial (*Unit fences and spare cells* in the run records, with its picture) the fence halved each list entry's
+span to 648 um and each ``stays_ahead`` broadcast to 756 um, and the interpolator met setup by 0.349 ns before the
+ECO rounds. The insertion loop missed by 0.347 ns, against 0.155 ns without fences, because its delay lies in the
+buffer trees that the fanout limit of 8 imposes and in the key compare, not in the wires. The map writer's
+``map_ready`` and the chain-in slice, which reach across the block, missed as well. So the release flow places the
+band without fences.
 
 Spare cells
 -----------
