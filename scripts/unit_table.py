@@ -101,7 +101,8 @@ def assign(cells, nets):
     open_cells = [n for n, c in cells.items() if n not in unit and c["kind"] != "fill" and not LEFT_OUT.search(n)]
 
     def vote(neighbours):
-        count = collections.Counter(unit[n] for n in neighbours if n in unit and unit[n] != "clock tree")
+        # spares take no logic: their flops feed only the scan chains
+        count = collections.Counter(unit[n] for n in neighbours if n in unit and unit[n] not in ("clock tree", "spares"))
         # the key compare feeds both banks, so it counts with the list's control
         if count["list bank 0"] and count["list bank 1"]:
             return "list control"

@@ -8,7 +8,8 @@ IHP SG13G2 at 120 MHz around eight 512x32 single-port SRAMs that hold two frames
 
 ![routed pkd, units in colour](runs/pkd_units.png)
 
-The routed `pkd` of release 1.1 at `LIST_DEPTH` = 24, drawn by `make image_units` with each unit in its own colour.
+The routed `pkd` of release 1.2 at `LIST_DEPTH` = 24 (flow of commit a71057f), drawn by `make image_units` with each
+unit in its own colour and the 72 clusters of spare cells in black.
 The SRAM rows along the north and south edges face their pins to the logic band, the map, coordinate, clock, reset and
 scan pins are on the west edge, and the chain enters at the north edge and leaves at the south edge over the gap in
 each SRAM row. The list covers half of the band, and its entries stretch across it.
