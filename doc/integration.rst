@@ -8,9 +8,9 @@ TopMetal1 straps. The abstract obstructs Metal1 to TopMetal1 over the whole macr
 crosses ``pkd`` on TopMetal2 only, which also carries its power straps.
 
 This note gives what the chip has to provide around each copy. The design is the RTL at ``LIST_DEPTH`` = 24. Unless
-a table says otherwise, its figures come from the whole sign-off run on commit b3a6905 and from the routed databases
-that it signed off. That run's build started from an empty ``build/`` on commit fe2b50c, which holds its flow; it signed
-off ``pkd`` on b3a6905 and the test top ``pkd_pair`` on commit a29fede (``runs/scan_tail.rst``). ``make integration_figures`` gathers the figures from the
+a table says otherwise, its figures come from the release 1.2 run, ``make signoff RECORD=1`` on commit be27e70, and
+from the routed databases that it signed off. Its build started from an empty ``build/`` on the flow of commit
+a71057f, which adds the spare cells (``runs/release_1.2.rst``). ``make integration_figures`` gathers the figures from the
 last whole run into ``runs/integration_figures.rst``, and where that file names a later run than this note, its
 figures hold.
 
@@ -115,7 +115,7 @@ Clock
 -----
 
 ``clk`` enters through a ``sg13g2_buf_16`` at the pin and a tree of about 1,880 buffers and 199 clock gates. The
-table gives the arrival of the rising edge at the 7,022 registers and the 8 SRAM clock pins, measured from the
+table gives the arrival of the rising edge at the 7,094 registers and the 8 SRAM clock pins, measured from the
 ``clk`` pin on the extracted layout, midway between the early and late derated arrivals.
 
 .. list-table::
@@ -127,27 +127,29 @@ table gives the arrival of the rising edge at the 7,022 registers and the 8 SRAM
      - latest sink (ns)
      - skew, SRAMs included (ns)
    * - slow, 1.08 V, 125 C
-     - 1.664
-     - 1.323
-     - 1.779
-     - 0.456
+     - 1.816
+     - 1.428
+     - 1.952
+     - 0.524
    * - typical, 1.20 V, 25 C
-     - 1.073
-     - 0.849
-     - 1.143
-     - 0.294
+     - 1.172
+     - 0.922
+     - 1.253
+     - 0.331
    * - fast, 1.32 V, -40 C
-     - 0.740
-     - 0.589
-     - 0.804
-     - 0.214
+     - 0.811
+     - 0.646
+     - 0.864
+     - 0.219
 
-The earliest sinks are SRAM clock pins (1.323 to 1.407 ns at slow), which the tree clocks ahead of their read
-registers on purpose. Without the SRAMs the registers span 1.517 to 1.779 ns at slow, a skew of 0.262 ns. In the
+The earliest sinks are SRAM clock pins (1.428 to 1.538 ns at slow), which the tree clocks ahead of their read
+registers on purpose. Without the SRAMs the registers span 1.585 to 1.952 ns at slow, and sign-off gives their skew as
+0.367 ns. The 72 spare flops are leaves of the ungated clock spread over the band, which raised the mean by 0.15 ns
+against release 1.1. In the
 closure run of commit 0a235a2 ``u_list.local_insert``, which the tree also clocks early, lay among the earliest
 registers at 0.145 ns ahead of the mean; that figure was not measured again. The limits are 2.7 ns of insertion
-delay and 0.6 ns of skew. The early SRAM clock is not seen at the ports, and the 308 registers behind the ports lie
-within 0.147 ns of the mean at slow (0.108 ns at typical, 0.073 ns at fast).
+delay and 0.6 ns of skew. The early SRAM clock is not seen at the ports, and the 309 registers behind the ports lie
+within 0.091 ns of the mean at slow (0.065 ns at typical, 0.040 ns at fast).
 
 The chip must balance two things against these arrivals:
 
@@ -155,11 +157,11 @@ The chip must balance two things against these arrivals:
   against the mean arrival at ``pkd``'s registers, not against the ``clk`` pin. The port budgets of the constraints
   count from that mean arrival.
 * Every copy has the same tree, so the four ``clk`` pins must be reached within the hop's hold margin of each other
-  (0.403 ns at fast in flat timing of the extracted copies, 0.448 ns with the Liberty views, below in *Chain hops*),
+  (0.400 ns at fast in flat timing of the extracted copies, 0.450 ns with the Liberty views, below in *Chain hops*),
   less the chip's own margin.
 
 The Liberty views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``, so a top timed with
-them sees the same latency. On the bench's sustained workload the clock network takes 50% of the macro's power
+them sees the same latency. On the bench's sustained workload the clock network takes 54% of the macro's power
 (*Power* below).
 
 Reset
@@ -240,20 +242,20 @@ The sign-off run fed the grid at exactly these points, with ideal supplies, and 
      - worst point
    * - VDD
      - 114
-     - 1.12 mV, 0.093% of 1.20 V
+     - 0.979 mV, 0.082% of 1.20 V
      - 2%
      - the ``clk`` port buffer at (13.7, 585.4) um
    * - VSS
      - 94
-     - 0.707 mV, 0.059%
+     - 0.744 mV, 0.062%
      - 2%
-     - a clock buffer at (397.2, 673.2) um
+     - a clock buffer at (365.4, 741.1) um
 
 On the test top, whose TopMetal2 straps are fed only at its west and east edges (36 feed points on VDD, 34 on VSS),
-the straps add at most 0.628 mV on VDD and 0.707 mV on VSS (0.052% and 0.059%) against the 1% of the level above.
+the straps add at most 0.711 mV on VDD and 0.716 mV on VSS (0.059% and 0.060%) against the 1% of the level above.
 
 On the bench's sustained workload at the typical corner (1.20 V, 25 C) and 120 MHz, 140 us or about 16,800 cycles,
-sign-off puts ``pkd`` at 14.84 mW, about 12.4 mA from VDD:
+sign-off puts ``pkd`` at 16.80 mW, about 14.0 mA from VDD:
 
 .. list-table::
    :header-rows: 1
@@ -262,25 +264,27 @@ sign-off puts ``pkd`` at 14.84 mW, about 12.4 mA from VDD:
      - power (mW)
      - share
    * - clock network
-     - 7.43
-     - 50.1%
+     - 8.99
+     - 53.5%
    * - registers
-     - 5.59
-     - 37.7%
+     - 5.96
+     - 35.4%
    * - combinational logic
-     - 1.45
-     - 9.8%
+     - 1.49
+     - 8.9%
    * - eight SRAMs
      - 0.37
-     - 2.5%
+     - 2.2%
    * - total
-     - 14.84
+     - 16.80
      - 100%
    * - leakage, within the parts above
      - 0.014
-     - 0.09%
+     - 0.08%
 
 The figures leave out glitch power, because the workload's activity comes from a simulation without cell delays.
+Release 1.1 took 14.84 mW. The 1.97 mW more are the spare flops' clock leaves and the tree that reaches them, 1.56 mW
+of it in the clock network.
 
 Chain hops
 ----------
@@ -318,10 +322,10 @@ buffers. The test top ``pkd_pair`` builds exactly that hop between ``u_upper`` a
      -
 
 Sign-off of ``pkd_pair`` times the hops with ``pkd``'s Liberty views, in ``func`` with the 5% derates. Flat timing
-of both copies' extracted netlists with the same derates finds 0.04 to 0.10 ns less hold slack than the views, so
+of both copies' extracted netlists with the same derates finds 0.05 to 0.11 ns less hold slack than the views, so
 the chip should budget against the flat figures. In both, the worst setup path is ``chain_out_valid`` to
-``chain_in_valid``, and the worst hold path is ``chain_out_data[43]`` to ``chain_in_data[43]`` (``[44]`` in flat
-timing at slow).
+``chain_in_valid``, and the worst hold path is ``chain_out_data[1]`` to ``chain_in_data[1]`` at slow and typical and
+``chain_out_data[42]`` to ``chain_in_data[42]`` at fast.
 
 .. list-table::
    :header-rows: 1
@@ -332,20 +336,20 @@ timing at slow).
      - worst hop setup slack, flat (ns)
      - worst hop hold slack, flat (ns)
    * - slow
-     - 5.048
-     - 1.227
-     - 4.911
-     - 1.124
+     - 4.922
+     - 1.208
+     - 4.773
+     - 1.095
    * - typical
-     - 6.225
-     - 0.727
-     - 6.135
-     - 0.663
+     - 6.149
+     - 0.724
+     - 6.051
+     - 0.654
    * - fast
-     - 6.887
-     - 0.448
-     - 6.825
-     - 0.403
+     - 6.835
+     - 0.450
+     - 6.769
+     - 0.400
 
 A hop that is longer than 1.2 mm, jogs, changes layer or passes a buffer no longer matches these assumptions, and
 the chip must check again:
@@ -363,7 +367,8 @@ Test
 ----
 
 Full scan uses eight chains from ``scan_in[i]`` to ``scan_out[i]``, stitched after placement by location, and they
-hold all 7,022 flip-flops of the macro. There is one clock, so the chains need no lockup latches.
+hold all 7,094 flip-flops of the macro, the 72 spare flops among them. There is one clock, so the chains need no
+lockup latches.
 
 .. list-table::
    :header-rows: 1
@@ -397,46 +402,46 @@ capture ``test_mode`` bypasses the reset synchronizer (*Reset* above), and ``rst
      - first flop, after ``scan_in[i]``
      - last flop, before ``scan_out[i]``
    * - 0
-     - 877
+     - 886
      - ``u_bank0.read_data[0]$_DFF_P_``
      - ``u_map_writer.gen_bank[0].u_write_buffer.gen_entry[3].data[5]$_DFF_P_``
    * - 1
-     - 878
-     - ``u_map_writer.port_data[25]$_DFFE_PP_``
-     - ``u_coord_ingress.gen_point[8].range_point[5]$_DFF_PN1_``
+     - 887
+     - ``u_map_writer.port_data[19]$_DFFE_PP_``
+     - ``u_coord_ingress.gen_point[0].range_point[0]$_DFF_PN0_``
    * - 2
-     - 878
-     - ``u_map_writer.port_data[12]$_DFFE_PP_``
-     - ``u_coord_ingress.gen_point[8].doppler_point[2]$_DFF_PN0_``
+     - 887
+     - ``u_map_writer.port_data[14]$_DFFE_PP_``
+     - ``u_coord_ingress.gen_point[12].doppler_point[2]$_DFF_PN0_``
    * - 3
-     - 878
-     - ``u_coord_ingress.gen_point[2].doppler_point[1]$_DFF_PN0_``
-     - ``u_coord_ingress.skid_data[3]$_DFFE_PP_``
+     - 887
+     - ``u_map_writer.port_addr[9]$_DFFE_PP_``
+     - ``u_coord_ingress.gen_point[2].doppler_point[0]$_DFF_PN0_``
    * - 4
-     - 877
-     - ``u_coord_ingress.skid_data[9]$_DFFE_PP_``
-     - ``u_list.g_bank[0].u_bank.g_entry[16].value[22]$_DFF_PN0_``
+     - 886
+     - ``u_coord_ingress.skid_data[4]$_DFFE_PP_``
+     - ``u_list.g_bank[0].u_bank.g_entry[17].value[22]$_DFF_PN0_``
    * - 5
-     - 878
-     - ``u_reset_sync.stage1$_DFF_P_``
-     - ``u_list.g_bank[1].u_bank.g_entry[11].value[17]$_DFF_PN0_``
+     - 887
+     - ``u_list.g_bank[0].u_bank.g_entry[15].value[19]$_DFF_PN0_``
+     - ``spare_0_1_flop``
    * - 6
-     - 878
-     - ``u_list.g_bank[1].u_bank.g_entry[9].value[22]$_DFF_PN0_``
-     - ``u_map_writer.gen_bank[4].u_write_buffer.gen_entry[3].data[5]$_DFF_P_``
+     - 887
+     - ``u_list.g_bank[1].u_bank.g_entry[8].value[22]$_DFF_PN0_``
+     - ``spare_0_0_flop``
    * - 7
-     - 878
-     - ``u_map_writer.gen_bank[4].u_write_buffer.gen_entry[3].data[0]$_DFF_P_``
+     - 887
+     - ``u_map_writer.gen_bank[4].u_write_buffer.gen_entry[3].data[1]$_DFF_P_``
      - ``u_bank4.read_data[0]$_DFF_P_``
 
-A full load of the longest chain takes 878 shift cycles, 17.56 us at 50 MHz. The chains were traced in the routed
+A full load of the longest chain takes 887 shift cycles, 17.74 us at 50 MHz. The chains were traced in the routed
 database from each ``scan_out[i]`` back through the ``SCD`` pins and buffers to ``scan_in[i]``. No chain ends on a
 reset synchronizer flop or on a flop whose output drives more than four loads, so each ``scan_out[i]`` is taken
-from a short net of its own by one buffer.
+from a short net of its own by one buffer. Chains 5 and 6 end on spare flops, whose outputs drive nothing else.
 
 The chip's test mode constrains ``pkd`` as ``pkd_shift.sdc`` does: ``clk`` at 20 ns, ``scan_en`` and ``test_mode`` held
 at 1, and every input (``rst_n`` and ``scan_in`` among them) and every output given half the period, 10 ns, from the
-mean clock arrival. Sign-off of ``pkd`` in that mode leaves 4.252 ns of setup slack at slow and 0.026 ns of hold
+mean clock arrival. Sign-off of ``pkd`` in that mode leaves 4.265 ns of setup slack at slow and 0.045 ns of hold
 slack at fast. Capture is not timed as a mode of its own: its data paths are those of ``func``, at 20 ns instead of
 8.333 ns, and its reset paths are those of shift. The Liberty views hold ``test_mode`` at 0, so at the chip they
 give the scan arcs (``scan_in``, ``scan_out``, ``scan_en``) but not ``rst_n``'s direct path to every register's
@@ -467,7 +472,8 @@ Hand-off views
 
 ``make views`` builds every view below in ``build/pkd/views`` from the routed database. The abstract, the three
 timing models and the two constraint files are also committed in ``views/``. Sign-off compares them with each
-rebuild, and the whole sign-off run on commit b3a6905 found them equal to the views that it built.
+rebuild, and the release 1.2 run on commit be27e70, in a clone with its own build from an empty ``build/``, found
+them equal to the views that it built.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +513,7 @@ counts from the ``clk`` pin.
 
 On the test top the models agree with flat timing of both copies' extracted netlists on all 110 hop paths (the worst
 setup and the worst hold path of each of the 55 hops), against the specification's 3%, as ``make pair_models`` found
-within the whole sign-off run on commit b3a6905:
+within the release 1.2 run on commit be27e70:
 
 .. list-table::
    :header-rows: 1
@@ -516,11 +522,11 @@ within the whole sign-off run on commit b3a6905:
      - worst difference, views against flat
      - paths beyond 3%
    * - slow
-     - +0.95% (``hop_data[47]``, hold)
+     - +0.97% (``hop_data[47]``, hold)
      - 0 of 110
    * - typical
-     - -0.71% (``hop_data[20]``, hold)
+     - +0.64% (``hop_data[47]``, hold)
      - 0 of 110
    * - fast
-     - +0.93% (``hop_data[47]``, hold)
+     - +0.95% (``hop_data[47]``, hold)
      - 0 of 110

@@ -145,6 +145,24 @@ DRC the detailed router's markers.
      - 0
      - 0
      - 865,206
+   * - unit fences, trial 3, four threads (:doc:`unit_plan`)
+     - a71057f with ``UNIT_FENCES=1``, 7579c5f (RTL)
+     - detailed routing, before the ECO rounds
+     - -0.347
+     - -33.12
+     - 0.001
+     - 0
+     - 0
+     - 867,563
+   * - spare cells, release 1.2, from an empty build (:doc:`release_1.2`)
+     - be27e70 (flow a71057f), 7579c5f (RTL)
+     - second ECO round, sign-off
+     - +0.158
+     - 0
+     - 0.045
+     - 0
+     - 0
+     - 879,505
 
 Runs of pkd_pair
 ----------------
@@ -185,9 +203,16 @@ the record gives.
      - +0.384
      - +0.087
      - 0
+   * - release 1.2 (:doc:`release_1.2`)
+     - ``pkd`` of flow a71057f, with spare cells
+     - ``SIGNOFF PASS``, 29 passed; 30 with ``--release``
+     - +0.433
+     - +0.113
+     - 0
 
 RTL freeze is declared at the RTL of commit 7579c5f: the passing sign-off run of ``pkd`` calls for no RTL change. From
 then on an RTL change needs a reason from a report, a review row or a failing test.
 
 ``pkd_placed.png`` is the layout of the last placed run, written by ``make image``; ``pkd_routed.png`` that of the
-passing routed run, written by ``make image_routed``.
+passing routed run of release 1.1, written by ``make image_routed``. ``pkd_units.png`` is the routed layout of
+release 1.2 with its units in colour, written by ``make image_units``.
