@@ -326,8 +326,8 @@ band without fences.
 Spare cells
 -----------
 
-The band carries 792 spare cells, so that a late fix can be made in metal only. They stand in 72 clusters, and each
-cluster holds one cell of every kind below and the three tie cells that hold their inputs. ``flow/spares.tcl``
+The band carries 864 spare cells, so that a late fix can be made in metal only. They stand in 72 clusters, and each
+cluster holds one cell of every kind below and the four tie cells that hold their inputs. ``flow/spares.tcl``
 places them before global placement, fixed on row sites, so the placer works around them. Kinds, pitch and reach are
 set under ``# spares`` in ``flow/settings.tcl``.
 
@@ -361,16 +361,16 @@ set under ``# spares`` in ``flow/settings.tcl``.
    * - ``flop``
      - ``sg13g2_sdfrbpq_1``
      - 63.50
-   * - ``tielow0``, ``tielow1``, ``tiehigh0``
+   * - ``tielow0`` to ``tielow2``, ``tiehigh0``
      - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 3 x 7.26
+     - 4 x 7.26
 
-A cluster is 11 cells and 172.37 um2 in two rows about 23 um wide. The grid pitch is at most 150 um, so the band,
+A cluster is 12 cells and 179.63 um2 in two rows about 25 um wide. The grid pitch is at most 150 um, so the band,
 1,830.24 um wide and 722.66 um tall, takes 14 columns of 130.73 um and 5 rows of 144.53 um, with a cluster at the
 centre of each grid cell. The column count is rounded up to an even number, so no column falls on the middle of the
 core, where the chain nets cross the band. The chain registers also fill the two gaps between the SRAMs beyond the
 band, so each gap gets one more cluster, halfway between the band and the chain port cells. That makes 72 clusters,
-792 cells and 12,410 um2, 1.6% of the cell area at the start of placement. The spares are added after the outline is
+864 cells and 12,933 um2, 1.7% of the cell area at the start of placement. The spares are added after the outline is
 sized and are left out of the cell counts, so the outline does not change with them.
 
 Every point of the band lies within 137.6 um (Manhattan, to a cluster centre) of a cluster, and the floorplan check
@@ -384,13 +384,15 @@ the chain slices' own registers (``u_chain_in.spare_data``) carry the hierarchy 
 
 The NOR2's inputs are tied high and every other input low, so the series transistors of each gate are off. Each tie
 cell drives at most 8 inputs, the kit's fanout limit, and its net is named after its cluster (``spare_3_2_low0``).
-Gate outputs are left open. Gates and ties are do-not-touch once their supplies are connected, because the resizer
-would otherwise remove a cell without loads. The spare flip-flops are not: the scan stitch and the tree builder
-rewire them, and a do-not-touch cell refuses that. Each takes ``clk`` before the tree is built, so the tree balances
-it with the other registers, ``RESET_B`` from the core reset net and ``SCE`` from the scan enable net that
-``u_list.local_insert`` uses, and its ``D`` is tied low. To the stitch they are ordinary scan flops, so all 72 lie
-on the chains, which then hold 886 or 887 flops. Two chains end on a spare flop, which is allowed, since its output
-drives nothing but the chain.
+Gate outputs are left open. Every spare is do-not-touch once its supplies are connected, because the resizer would
+otherwise remove a cell without loads.
+
+The spare flip-flop is tied like a gate. Its ``CLK``, ``D``, ``SCD`` and ``SCE`` are tied low and its ``RESET_B``
+high, so it is neither a sink of the clock tree nor on a scan chain. The chains then hold the 7,022 scan flops of the
+logic, 877 or 878 a chain. Release 1.2 clocked each spare flop from the tree and stitched it into a chain, which made
+72 lone leaves of the ungated clock spread over the band and cost about 1.5 mW on the workload, for cells that do
+nothing until an ECO (*Clock power* in the run records). The integration notes give the metal-only steps that
+clock and use one.
 
 Spares and timing were compared at eight threads, in a trial build of this flow against the release 1.1 build,
 which has none. The difference is within what one placement differs from the next.

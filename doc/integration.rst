@@ -454,18 +454,46 @@ has 2.744 ns to spare at slow (``runs/scan_tail.rst``).
 Spare cells
 -----------
 
-``pkd`` carries 792 spare cells for metal-only fixes, in 72 clusters of 11. Each cluster has one ``sg13g2_inv_2``,
+``pkd`` carries 864 spare cells for metal-only fixes, in 72 clusters of 12. Each cluster has one ``sg13g2_inv_2``,
 ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2``, ``sg13g2_buf_4``
-and ``sg13g2_sdfrbpq_1``, and two ``sg13g2_tielo`` and one ``sg13g2_tiehi`` that tie their inputs. Seventy clusters
+and ``sg13g2_sdfrbpq_1``, and three ``sg13g2_tielo`` and one ``sg13g2_tiehi`` that tie their inputs. Seventy clusters
 stand on a 14 x 5 grid over the standard-cell band and one in each chain gap, and every register is within 140 um
 (Manhattan) of one. They are named ``spare_<column>_<row>_<kind>`` (``spare_gap_north_<kind>`` and
-``spare_gap_south_<kind>`` in the gaps), so ``spare_*`` finds them all. The spares are fixed and on the supplies,
-and their gate outputs are open. To use a gate, its inputs are taken off the tie net and joined to the fix's nets,
-and its output is routed to its load, on the metal and via layers alone. The spare flip-flops are clocked by the tree
-and reset by the core reset, with ``D`` tied low, and each is on a scan chain. A fix that takes one leaves it on
-its chain unless it rewires ``SCD`` or ``Q``, and the chain must then be stitched round it and ``make scan_shift``
-run on the new netlist. The spares add no pins. An ECO on them is signed off
-with a ``[frozen]`` table that keeps ``base_layers``, with ``except = ["spare*"]`` for the spares whose pins change.
+``spare_gap_south_<kind>`` in the gaps), so ``spare_*`` finds them all. The spares are fixed, on the supplies and kept
+from the resizer, and every output other than a tie's is open.
+
+Every input of a spare flop is tied as well. ``CLK``, ``D``, ``SCD`` and ``SCE`` sit on the cluster's tie-low cells and
+``RESET_B`` on its tie-high cell, so the flop is not a sink of the clock tree, not on a scan chain, and not on the
+reset or scan enable nets. It costs no clock power and the tree is built as if it were not there. ``make
+check_floorplan`` holds this (items ``spares/ties``, ``spares/clock`` and ``spares/chains``), and ``make
+check_clock_tree`` finds every spare clock pin on a tie-low cell.
+
+ECOs
+----
+
+A metal-only ECO keeps every cell where it is and changes only the metal and via layers. To use a spare gate, its
+inputs are taken off the tie net and joined to the fix's nets, and its output is routed to its load.
+
+A spare flop is brought into use in these steps:
+
+1. Take the flop of the cluster nearest the fix, ``spare_3_2_flop`` say, and cut its ``CLK`` from the tie-low net.
+2. Join ``CLK`` to a leaf net of the clock that the fix's other registers use. That is the output net of a leaf
+   buffer (``clkbuf_leaf_*``) for a free-running register, or a net below the clock gate of the registers whose enable
+   the new flop shares. A leaf net carries at most eight sinks, the kit's fanout limit, so choose one with a free
+   place. The flop is then one more sink of that leaf, about 3 fF and its wire, and the leaf's arrival moves by a few
+   picoseconds. The rest of the tree is left alone and nothing is balanced again.
+3. Route ``D`` from the fix's logic and ``Q`` to its loads. Where the fix needs the reset, cut ``RESET_B`` from the
+   tie-high net and join it to the nearest branch of the reset net.
+4. Leave ``SCD`` and ``SCE`` tied low if the flop may stay out of scan. It then works as a plain flop, and the test
+   patterns see its output as an uncontrolled value. To put it on a chain, cut the chain where it passes the
+   cluster, between a flop's ``Q`` and the next flop's ``SCD``, route the first to the spare's ``SCD`` and the
+   spare's ``Q`` to the second, and join ``SCE`` to ``scan_en``. That chain grows by one flop, so ``make scan_shift``
+   must run on the new netlist and the test patterns must be made again.
+5. Time the fix in both modes. A hold miss at the new flop can be mended with the cluster's ``sg13g2_buf_4`` in its
+   ``D`` path, still in metal.
+
+The ECO is signed off with a ``[frozen]`` table that keeps ``base_layers``, with ``except = ["spare*"]`` for the
+spares whose pins change, and the flop that joins the tree is listed as an added sink of ``clock_tree``.
 
 Hand-off views
 --------------

@@ -103,11 +103,26 @@ proc cell_area {} {
 # the open scan inputs (SCD) are the only endpoints allowed to stand unconstrained.
 proc check_constraints {{unstitched 0}} {
     sta::with_output_to_variable text {
-        check_setup -verbose -no_input_delay -no_output_delay -no_clock -multiple_clock -loops -generated_clocks
+        check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks
     }
     if {[string trim $text] ne ""} {
         puts $text
         error "timing constraints are incomplete"
+    }
+
+    # Spare flops have their clock pin tied off until an ECO uses them.
+    sta::with_output_to_variable text {
+        check_setup -verbose -no_clock
+    }
+    set unclocked {}
+    foreach line [split $text \n] {
+        set pin [string trim $line]
+        if {$pin eq "" || [string match Warning* $pin] || [string match spare_*_flop/CLK $pin]} continue
+        lappend unclocked $pin
+    }
+    if {[llength $unclocked]} {
+        puts [join [lrange $unclocked 0 20] \n]
+        error "[llength $unclocked] unclocked register pins"
     }
     sta::with_output_to_variable text {
         check_setup -verbose -unconstrained_endpoints
@@ -117,6 +132,7 @@ proc check_constraints {{unstitched 0}} {
         set pin [string trim $line]
         if {$pin eq "" || [string match Warning* $pin]} continue
         if {$unstitched && [string match */SCD $pin]} continue
+        if {[string match spare_*_flop/* $pin]} continue
         lappend open $pin
     }
     if {[llength $open]} {

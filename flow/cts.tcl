@@ -10,7 +10,8 @@ set_wire_rc -clock -layers $clock_wire_layers
 # 300 um keep the trunk from the west edge short: at 100 um the tree had 2.5 ns of insertion delay.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-    -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] -repair_clock_nets
+    -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_buffer_max_cap_derate $cts_sink_buffer_derate \
+    -repair_clock_nets
 
 # fanout of the tree
 # Behind a clock gate with many sinks the builder can leave the short branch points of its H-tree unbuffered,
@@ -34,7 +35,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         set members [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
         set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
         set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
-        insert_buffer -buffer_cell [lindex $cts_buffers end] -load_pins [lmap member $members {lindex $member 0}] \
+        insert_buffer -buffer_cell $cts_root_buffer -load_pins [lmap member $members {lindex $member 0}] \
             -location [list [um $x] [um $y]] -buffer_name clkbuf_split
         incr split
     }
@@ -46,7 +47,7 @@ puts "fanout: $split buffers added"
 # 120 fF. It goes in after the tree, since the tree builder stops at a buffered port.
 set pin_box [[[ord::get_db_block] findBTerm clk] getBBox]
 set location [list [expr {[um [$pin_box xMax]] + 3.0}] [um [$pin_box yMin]]]
-insert_buffer -buffer_cell [lindex $cts_buffers end] -net [get_nets clk] -location $location \
+insert_buffer -buffer_cell $cts_root_buffer -net [get_nets clk] -location $location \
     -buffer_name clk_port_buffer -net_name clk_buffered
 set clk_net [[[ord::get_db_block] findBTerm clk] getNet]
 set port_buffer [[lindex [$clk_net getITerms] 0] getInst]
@@ -126,7 +127,8 @@ proc move_up {clock_pin target} {
 # Each SRAM clock pin is moved up until it arrives about sram_clock_lead before the mean of its bank's read
 # registers. That pays part of the SRAM's input hold at the slow corner and gives the read path as much setup.
 # No SRAM goes earlier than the skew limit less clock_skew_reserve before the latest register.
-set latest [tcl::mathfunc::max {*}[lmap pin [all_registers -edge_triggered -clock_pins] {mid_arrival $pin}]]
+set clocked [lsearch -all -inline -not -glob [lmap pin [all_registers -edge_triggered -clock_pins] {get_full_name $pin}] spare_*]
+set latest [tcl::mathfunc::max {*}[lmap pin $clocked {mid_arrival $pin}]]
 set earliest [expr {$latest - $max_clock_skew + $clock_skew_reserve}]
 foreach sram [sram_insts] {
     set bank [bank_number $sram]

@@ -60,6 +60,7 @@ proc swap_scan_flops {} {
 proc scan_flops {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         if {[$inst findITerm SCE] ne "NULL" && [$inst findITerm SCD] ne "NULL"} {
             lappend found $inst
         }

@@ -117,7 +117,11 @@ set clock_wire_layers {Metal4 Metal5}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 300
-set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+# A leaf buffer drives at most eight sinks within 60 um, so buffers are chosen against their full load limit and
+# the leaves get sg13g2_buf_4. A leaf of sg13g2_buf_16 spends four times the internal energy for the same load.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_sink_buffer_derate 1.0
 # The SRAM clock leads its read registers by this much, inside the skew limit, of which the placement
 # estimate may use all but the reserve.
 set max_clock_skew 0.6

@@ -68,13 +68,6 @@ proc place_spare_row {cells x y} {
 
 # clusters
 # NOR2 inputs are tied high and every other input low, so that the series transistors of each gate are off.
-set clock [port_net clk]
-set reference [$block findInst {u_list.local_insert$_DFF_PN0_}]
-if {$reference eq "NULL"} {
-    error "register u_list.local_insert not found for the reset net"
-}
-set reset [[$reference findITerm RESET_B] getNet]
-set scan_enable [[$reference findITerm SCE] getNet]
 set spares {}
 set spare_flops {}
 foreach {name x y} $clusters {
@@ -83,11 +76,11 @@ foreach {name x y} $clusters {
     set tied {low {} high {}}
     foreach {kind master} $spare_kinds {
         set inst [odb::dbInst_create $block [$db findMaster $master] "spare_${name}_$kind"]
+        # Every pin of the flop is tied, its clock low and its reset inactive, so it stays off the tree, the
+        # chains and the reset and scan enable nets until an ECO joins it to them (doc/integration.rst, ECOs).
         if {[$inst findITerm SCD] ne "NULL"} {
-            [$inst findITerm CLK] connect $clock
-            [$inst findITerm RESET_B] connect $reset
-            [$inst findITerm SCE] connect $scan_enable
-            dict lappend tied low [$inst findITerm D]
+            dict lappend tied low [$inst findITerm CLK] [$inst findITerm D] [$inst findITerm SCD] [$inst findITerm SCE]
+            dict lappend tied high [$inst findITerm RESET_B]
             lappend flops $inst
             continue
         }
@@ -124,11 +117,8 @@ foreach {name x y} $clusters {
 }
 connect_supplies
 
-# Gates and ties are kept from the resizer, which would remove a cell without loads. The flops are not, since
-# the scan stitch and the tree builder rewire them.
+# Every spare is kept from the resizer, which would remove a cell without loads.
 foreach inst $spares {
-    if {$inst ni $spare_flops} {
-        $inst setDoNotTouch 1
-    }
+    $inst setDoNotTouch 1
 }
 puts "spare cells: [llength $spares] in [expr {[llength $clusters] / 3}] clusters, [llength $spare_flops] flops"

@@ -75,7 +75,25 @@ if {$failures} {
 
 # Arrival of the rising clock edge at every register and SRAM clock pin, midway between the early and late
 # derated arrivals, which is the arrival without on-chip variation.
-set sinks [all_registers -clock_pins]
+# Spare flops stay off the tree with their clock pins tied low until an ECO uses them.
+set sinks {}
+set spare_clocks {}
+foreach pin [all_registers -clock_pins] {
+    if {[string match spare_*_flop/CLK [get_full_name $pin]]} {
+        lappend spare_clocks $pin
+    } else {
+        lappend sinks $pin
+    }
+}
+set live {}
+foreach pin $spare_clocks {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match spare_*_tielo* [[$driver getInst] getName]]} {
+        lappend live [get_full_name $pin]
+    }
+}
+verdict [expr {[llength $spare_clocks] > 0 && ![llength $live]}] sinks/spares \
+    "[llength $spare_clocks] spare flop clock pins, [llength $live] not tied low [lrange $live 0 4]"
 set arrivals {}
 set unclocked {}
 foreach pin $sinks {

@@ -112,6 +112,12 @@ if {[setting DAMAGE 0]} {
             break
         }
     }
+    puts "DAMAGE: spare flop of cluster 1_1 clocked by clk"
+    set victim [$block findInst spare_1_1_flop]
+    $victim setDoNotTouch 0
+    set clock_pin [$victim findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$block findBTerm clk] getNet]
     puts "DAMAGE: spare cluster 0_0 removed"
     foreach inst [$block getInsts] {
         if {[string match spare_0_0_* [$inst getName]]} {
@@ -268,7 +274,7 @@ proc reach {net} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }
@@ -401,32 +407,48 @@ foreach inst $spares {
 }
 verdict [expr {![llength $misplaced]}] spares/place "[llength $misplaced] spare cells off a free row site [lrange $misplaced 0 4]"
 
-# Every input is tied or on the clock, reset, scan enable or chain; gate outputs are open.
+# Every input is held by its cluster's tie cells and every output other than a tie's is open.
 set loose {}
 foreach inst $spares {
-    set flop [expr {[$inst findITerm SCD] ne "NULL"}]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
         set net [$iterm getNet]
         if {[$iterm isInputSignal]} {
             set ok [expr {$net ne "NULL"}]
-            if {$ok && [[$iterm getMTerm] getName] ni {CLK RESET_B SCE SCD}} {
+            if {$ok} {
                 set driver [$net getFirstOutput]
                 set ok [expr {$driver ne "NULL" && [string match spare_*_tie* [[$driver getInst] getName]]
                     && [llength [$net getITerms]] <= $spare_tie_fanout + 1}]
             }
         } else {
-            set ok [expr {$flop || [string match *_tie* [$inst getName]] || $net eq "NULL"}]
+            set ok [expr {[string match *_tie* [$inst getName]] || $net eq "NULL"}]
         }
         if {!$ok} {
             lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
         }
     }
-    if {!$flop && ![$inst isDoNotTouch]} {
+    if {![$inst isDoNotTouch]} {
         lappend loose "[$inst getName] (not do-not-touch)"
     }
 }
 verdict [expr {![llength $loose]}] spares/ties "[llength $loose] spare pins loose [lrange $loose 0 4]"
+
+# Spare flops wait off the clock tree, with the clock pin on a tie-low cell of their own cluster.
+set clocked {}
+set spare_flops 0
+foreach inst $spares {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    incr spare_flops
+    regexp {^spare_(.+)_flop$} [$inst getName] -> cluster
+    set net [$clock_pin getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match spare_${cluster}_tielow* [[$driver getInst] getName]]} {
+        lappend clocked [$inst getName]
+    }
+}
+verdict [expr {$spare_flops > 0 && ![llength $clocked]}] spares/clock \
+    "$spare_flops spare flops, [llength $clocked] with a clock pin not tied low in their cluster [lrange $clocked 0 4]"
 
 # reach
 set centres {}
@@ -467,13 +489,13 @@ verdict [expr {$worst <= round($spare_reach * [$block getDbUnitsPerMicron])}] sp
     [format "%d registers, farthest %.1f um from a spare cluster (limit %.1f um): %s" \
         $registers [um $worst] $spare_reach $worst_register]
 
-set unchained {}
+set chained_spares {}
 foreach inst $spares {
-    if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chained_flops [$inst getName]]} {
-        lappend unchained [$inst getName]
+    if {[dict exists $chained_flops [$inst getName]]} {
+        lappend chained_spares [$inst getName]
     }
 }
-verdict [expr {![llength $unchained]}] spares/chains "[llength $unchained] spare flops off the scan chains [lrange $unchained 0 4]"
+verdict [expr {![llength $chained_spares]}] spares/chains "[llength $chained_spares] spare flops on the scan chains [lrange $chained_spares 0 4]"
 
 # unit plan: every planned unit inside its fence, and every list entry's registers within the span
 # The fences and their members are the ones that global placement saved in the database. A build without fences
