@@ -174,13 +174,13 @@ flow_ci: place check_floorplan check_floorplan_fault signoff_early
 check_floorplan: $(B)/5_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# The same check on a copy spoiled in memory (a mirrored SRAM, a moved chain pin, a cut scan link, a removed spare
-# cluster) must fail.
+# The same check on a copy spoiled in memory (a mirrored SRAM, a moved chain pin, a cut scan link, a clocked spare
+# flop, a removed spare cluster) must fail.
 check_floorplan_fault: $(B)/5_place.odb
 	@if DAMAGE=1 $(OPENROAD) scripts/check_floorplan.tcl > $(B)/check_floorplan_fault.log 2>&1; then \
 		echo "check_floorplan passed a spoiled design"; exit 1; fi
 	@grep -E "^(FAIL|DAMAGE)" $(B)/check_floorplan_fault.log
-	@for item in macros/bank0 pins/chain scan/all spares/count spares/reach; do \
+	@for item in macros/bank0 pins/chain scan/all spares/count spares/reach spares/clock; do \
 		grep -q "^FAIL  $$item " $(B)/check_floorplan_fault.log || { echo "no failure of $$item"; exit 1; }; done
 	@echo "check_floorplan fails on the spoiled design, as it should"
 
@@ -229,3 +229,16 @@ signoff_early: $(B)/5_place.odb
 
 signoff_pkd: $(B)/final.odb $(B)/final.gds
 	$(SIGNOFF) run signoff/pkd.toml $(SIGNOFF_RECORD)
+
+# ---------------------------------------------------------------------------
+# run records
+#
+# Both read build/ and the machine as they stand, and nothing is rebuilt. PARTIAL=1 lets checksums list a build
+# that is missing stage files of pkd.
+
+.PHONY: checksums host_record
+checksums:
+	$(PYTHON) scripts/checksums.py $(if $(PARTIAL),--partial)
+
+host_record:
+	$(PYTHON) scripts/host_record.py

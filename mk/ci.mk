@@ -35,13 +35,14 @@ check_port_resets_fault: $(B)/5_place.odb
 # the flow through placement with its checks and the early runs of both levels.
 ci: model_test cases-check lint list_unit interp_unit function pair_function flow_ci check_port_resets check_port_resets_fault scan_shift scan_shift_fault four_state four_state_fault pair_early
 
-# Every level from its sources to GDS, sign-off of both levels, and the project's own checks. It takes hours and
-# runs outside CI. Each part runs even when an earlier one fails, and the target fails if any did.
+# Every level from its sources to GDS, sign-off of both levels, the project's own checks, and the checksums of the
+# stage files and the host record for the run record. It takes hours and runs outside CI. Each part runs even when
+# an earlier one fails, and the target fails if any did.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	for target in signoff_pkd check_floorplan check_clock_tree check_port_resets scan_shift four_state \
-	              views check_lef_antenna pair_signoff pair_flat pair_models; do \
+	              views check_lef_antenna pair_signoff pair_flat pair_models checksums host_record; do \
 	    echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; status=1; }; \
 	done; \
 	exit $$status

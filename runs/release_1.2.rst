@@ -10,9 +10,9 @@ How it was run
 --------------
 
 Two builds of the flow were made from empty build folders at the Makefile's eight threads, at the same time: one in
-``/work/main``, whose views were committed, and one in a clean clone of commit 5f4ca72 (the same flow). The two came
-out equal (``10_route.def``, ``12_eco.def``, ``final.odb``; *Repeat of a build from an empty build folder*). The
-clone was then brought to be27e70, which changes only ``views/``, the unit picture, ``scripts/unit_table.py``'s
+the working checkout, whose views were committed, and one in a clean clone of commit 5f4ca72 (the same flow). The two
+came out equal (``10_route.def``, ``12_eco.def``, ``final.odb``; *Repeat of a build from an empty build folder*).
+The clone was then brought to be27e70, which changes only ``views/``, the unit picture, ``scripts/unit_table.py``'s
 labelling of the picture and the README, so no stage key changed and nothing was rebuilt. In it:
 
 1. ``make final`` on 5f4ca72, 10:15 to 11:35 UTC beside the other build, then ``make signoff RECORD=1`` on be27e70,

@@ -58,8 +58,8 @@ thread count, machine and tool versions are not recorded with its figures, and a
 Every stage key holds the thread count, so a rerun at another count rebuilds from global placement on, and a
 release run must use the Makefile's count.
 
-The flow with spare cells (commit a71057f) was built the same way twice, from empty build folders in
-``/work/main`` and in a clean clone of commit 5f4ca72 (the same flow), both at eight threads and at the same time.
+The flow with spare cells (commit a71057f) was built the same way twice, from empty build folders in the working
+checkout and in a clean clone of commit 5f4ca72 (the same flow), both at eight threads and at the same time.
 ``10_route.def``, ``12_eco.def`` and ``final.odb`` are equal between them, and equal to a trial build of the same
 flow made earlier. The views of the first build are committed in be27e70, and the release run of 1.2 builds its own
 and compares them with ``rebuilt`` (*Release 1.2* in the run records).

@@ -22,12 +22,15 @@ The tool's own lines, from the first of these runs:
    PASS  mutants      2 of 2 items passed, 147 s
            note: no mutant inside pkd: pkd is a hardened block whose mutants are drawn and caught at its own level
    PASS  lvs          10 of 10 items passed, 166 s
-           note: black boxes, not checked inside: pkd (passed in /var/cache/pkd-build/signoff/pkd/report.json)
+           note: black boxes, not checked inside: pkd (passed in .../signoff/pkd/report.json)
    PASS  drc          3 of 3 items passed, 193 s
-           note: black boxes, not checked inside: pkd (passed in /var/cache/pkd-build/signoff/pkd/report.json)
+           note: black boxes, not checked inside: pkd (passed in .../signoff/pkd/report.json)
    PASS  levels       1 of 1 items passed, 0 s
    figures: bench_cycles=25020 ... power_mw=30.434 period_ns=8.333 setup_slack_ns=0.27448 hold_slack_ns=0.10514
    SIGNOFF PASS pkd_pair: 29 passed; not applicable: frozen, rebuilt, goals, faults, record
+
+In the ``lvs`` and ``drc`` notes the tool named ``pkd``'s report by its absolute path, in a cache folder outside the
+checkout. That folder is shown as ``...`` above.
 
 .. image:: pair_routed.png
    :width: 300

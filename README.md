@@ -101,7 +101,7 @@ loads, so its areas and crossings depend on that rule.
 
 ## Tools
 
-The project needs the machine's installed tools and the IHP SG13G2 kit in `$PDK_ROOT` (default `/opt/pdk`):
+The project needs the machine's installed tools and the IHP SG13G2 kit in `$PDK_ROOT` (the Makefile gives a default):
 `signoff` (the project's sign-off command; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`,
 OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, GNU make and Python 3. `.ci/run` checks that they are there
 and installs the few Debian packages it needs.
@@ -128,6 +128,8 @@ holds the test top's stages.
 | `make check_lef_antenna` | fails when a signal pin of the abstract has no antenna figure |
 | `make integration_figures` | `runs/integration_figures.rst` from the last whole run |
 | `make views_record` | sizes and checksums of the netlist, SPEF and GDS for the release record |
+| `make checksums` | `runs/checksums.txt`, the size and SHA-256 of every stage file and view of both levels in flow order (GDS with their dates zeroed), and `scripts/checksums.py --compare OTHER` names the first stage that differs from another list |
+| `make host_record` | `runs/host.txt`, the machine's CPU, cores, memory and OS, the tool versions and the flow's thread counts |
 
 `build/` holds every built file and is not committed. A stage reruns when the content of its inputs changes.
 
