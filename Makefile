@@ -216,6 +216,7 @@ image_units_placed:
 
 include mk/ci.mk mk/integration.mk
 include mk/views.mk
+include mk/power.mk
 
 # ---------------------------------------------------------------------------
 # sign-off
