@@ -184,9 +184,10 @@ def clock_figures(lines, name, corner, signed):
 
 def scan_figures(lines, name):
     flops = tagged(lines, "SCAN_FLOPS", r"SCAN_FLOPS (\d+)", name)
+    spares = tagged(lines, "SPARE_FLOPS", r"SPARE_FLOPS (\d+)", name)
     chains = tagged(lines, "CHAIN", r"CHAIN (\d+) (\d+) (\S+) (\S+)", name)
     gates = tagged(lines, "CLOCK_GATES", r"CLOCK_GATES (\d+) (\d+)", name)
-    if len(flops) != 1 or len(gates) != 1:
+    if len(flops) != 1 or len(spares) != 1 or len(gates) != 1:
         raise Failure(f"openroad {name}: no count of scan flops or clock gates")
     if sorted(int(chain) for chain, *_ in chains) != list(range(CHAINS)):
         raise Failure(f"openroad {name}: chains {[chain for chain, *_ in chains]} traced, 0 to {CHAINS - 1} expected")
@@ -194,7 +195,7 @@ def scan_figures(lines, name):
     stitched = sum(int(length) for _, length, _, _ in chains)
     if stitched != total:
         raise Failure(f"openroad {name}: {stitched} flops on the chains, {total} scan flops in the database")
-    return {"flops": total,
+    return {"flops": total, "spares": int(spares[0][0]),
             "chains": sorted((int(chain), int(length), plain(first), plain(last))
                              for chain, length, first, last in chains),
             "gates": int(gates[0][0]), "gates_on_scan_en": int(gates[0][1])}
@@ -447,7 +448,8 @@ def write(figures, args):
     lines += table(["chain", "flops", "first flop (after ``scan_in``)", "last flop (before ``scan_out``)"],
                    [[str(chain), str(length), f"``{first}``", f"``{last}``"]
                     for chain, length, first, last in scan["chains"]])
-    lines += [f"The chains hold all {scan['flops']} scan flops. {scan['gates_on_scan_en']} of {scan['gates']} clock "
+    lines += [f"The chains hold all {scan['flops']} scan flops of the logic, and the {scan['spares']} spare flops, "
+              f"whose pins are tied, stay off them. {scan['gates_on_scan_en']} of {scan['gates']} clock "
               f"gates take their test enable (SCE) from ``scan_en``. Sign-off times the shift mode with ``clk`` at "
               f"{figures['shift_period']:.1f} ns.", ""]
 

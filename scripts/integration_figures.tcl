@@ -81,12 +81,17 @@ set block [ord::get_db_block]
 # scan chains, traced from scan_out back to scan_in through the SCD pins
 if {$part eq "scan"} {
     set scan_flops 0
+    set spare_flops 0
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SCD] ne "NULL"} {
+        if {[$inst findITerm SCD] eq "NULL"} continue
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
             incr scan_flops
         }
     }
     puts "SCAN_FLOPS $scan_flops"
+    puts "SPARE_FLOPS $spare_flops"
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set bterm [$block findBTerm "scan_out\[$chain\]"]
         if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {

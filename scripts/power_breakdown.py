@@ -434,10 +434,12 @@ def gate_rows(breakdown, activity, period):
     for name, cell in breakdown.cells.items():
         kind = cell["kind"]
         group = cell["group"]
-        if group in ("none", "unknown"):
+        if group == "none" and kind == "spare_register":
+            group = "tied off, spares"
+        elif group in ("none", "unknown"):
             breakdown.failures.append(f"{name} has no clock source ({group})")
             continue
-        if kind in REGISTER_CLASSES and group == "free-running" and breakdown.unit[name] == "spares":
+        elif kind in REGISTER_CLASSES and group == "free-running" and breakdown.unit[name] == "spares":
             group = "free-running, spares"
         elif kind in CLOCK_CLASSES - {"gate"} and group == "free-running" and breakdown.unit[name] == "spares":
             group = "free-running, spares"
@@ -459,7 +461,7 @@ def gate_rows(breakdown, activity, period):
     groups["free-running"]["power"] += breakdown.other_loads
     rows = []
     for group, entry in sorted(groups.items(), key=lambda item: -item[1]["power"]):
-        if group.startswith("free-running"):
+        if group.startswith("free-running") or group == "tied off, spares":
             behind = f"{entry['registers']:,}" + (f" and {entry['srams']} SRAMs" if entry["srams"] else "")
             rows.append([group, "", behind, "", "", "", f"{entry['tree']:,}", mw(entry["power"])])
             continue
@@ -605,7 +607,17 @@ def main():
     registers = sum(1 for kind in breakdown.kind.values() if kind in REGISTER_CLASSES)
     spare_flops = sum(1 for kind in breakdown.kind.values() if kind == "spare_register")
     srams = sum(1 for kind in breakdown.kind.values() if kind == "sram")
-    gated = sum(1 for cell in cells.values() if cell["kind"] in REGISTER_CLASSES and cell["group"] != "free-running")
+    gated = sum(1 for cell in cells.values()
+                if cell["kind"] in REGISTER_CLASSES and cell["group"] not in ("free-running", "none"))
+    tied = sum(1 for cell in cells.values() if cell["kind"] == "spare_register" and cell["group"] == "none")
+    clocked_spares = sum(1 for cell in cells.values()
+                         if cell["kind"] == "spare_register" and cell["group"] == "free-running")
+    free_spares = f" ({clocked_spares} spare flops among them)" if clocked_spares else ""
+    if tied:
+        reach = (f"The clock reaches {registers - tied:,} scan flops and {srams} SRAMs, and the {tied} spare flops "
+                 f"have their clock pins tied off.")
+    else:
+        reach = f"The clock reaches {registers:,} scan flops ({spare_flops} of them spares) and {srams} SRAMs."
     clock_pin_power = sum(breakdown.parts(n)["register clock pins"][0] for n in breakdown.kind
                           if breakdown.kind[n] in REGISTER_CLASSES)
     lines = [
@@ -618,8 +630,7 @@ def main():
         f"``pkd`` takes {figures['power_mw']:.2f} mW on the bench's workload at the typical corner, by sign-off's "
         f"own figures, and {figures['clock_power_mw'] + figures['sequential_power_mw']:.2f} mW of it is in the "
         f"clock network ({figures['clock_power_mw']:.2f} mW) and the registers "
-        f"({figures['sequential_power_mw']:.2f} mW). The clock reaches {registers:,} scan flops "
-        f"({spare_flops} of them spares) and {srams} SRAMs. {gated:,} flops sit behind {gates} clock gates "
+        f"({figures['sequential_power_mw']:.2f} mW). {reach} {gated:,} flops sit behind {gates} clock gates "
         f"(``sg13g2_slgcp_1``) and the rest are leaves of the free-running clock.",
         "",
         "We split that power by part, by unit and by clock gate below. The figures come from sign-off's table of "
@@ -687,7 +698,7 @@ def main():
         "Free-running registers",
         "----------------------",
         "",
-        f"{free_totals['registers']:,} registers ({spare_flops} spare flops among them) take the free-running "
+        f"{free_totals['registers']:,} registers{free_spares} take the free-running "
         f"clock, and their clock pins cost {free_power * 1e3:.3f} mW. A register could move behind a clock gate "
         "where it already has an enable, and we looked for one in two ways:",
         "",
