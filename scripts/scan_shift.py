@@ -67,7 +67,22 @@ class Netlist:
         return self.instances[inst][1].get(pin)
 
     def scan_flops(self):
-        return [inst for inst, (cell, pins) in self.instances.items() if "SCD" in pins or cell.startswith("sg13g2_sdf")]
+        return [inst for inst, (cell, pins) in self.instances.items()
+                if ("SCD" in pins or cell.startswith("sg13g2_sdf")) and not self.tied_off(inst)]
+
+    def tied_off(self, inst):
+        """A spare flop whose clock and scan enable sit on tie-low cells waits off the chains for an ECO."""
+        if not inst.startswith("spare_"):
+            return False
+        for pin in ("CLK", "SCE"):
+            net = self.pin(inst, pin)
+            driver = self.drivers.get(net)
+            if driver is None or self.cell(driver[0]) != "sg13g2_tielo":
+                return False
+        return True
+
+    def tied_off_flops(self):
+        return [inst for inst in self.instances if self.tied_off(inst)]
 
     def plain_flops(self):
         return [inst for inst, (cell, pins) in self.instances.items()
@@ -156,6 +171,9 @@ def trace(netlist):
         missing = [inst for inst in netlist.scan_flops() if inst not in counted]
         if missing:
             failures.append(f"{len(missing)} scan flops lie on no chain, first {missing[0]}")
+        spares = netlist.tied_off_flops()
+        if spares:
+            print(f"{len(spares)} spare flops tied off the chains and the clock, first {spares[0]}")
     plain = netlist.plain_flops()
     if plain:
         failures.append(f"{len(plain)} flops have no scan input, first {plain[0]}")
