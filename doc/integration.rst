@@ -8,11 +8,11 @@ TopMetal1 straps. The abstract obstructs Metal1 to TopMetal1 over the whole macr
 crosses ``pkd`` on TopMetal2 only, which also carries its power straps.
 
 This note gives what the chip has to provide around each copy. The design is the RTL at ``LIST_DEPTH`` = 24. Unless
-a table says otherwise, its figures come from the release 1.2 run, ``make signoff RECORD=1`` on commit be27e70, and
-from the routed databases that it signed off. Its build started from an empty ``build/`` on the flow of commit
-a71057f, which adds the spare cells (``runs/release_1.2.rst``). ``make integration_figures`` gathers the figures from the
-last whole run into ``runs/integration_figures.rst``, and where that file names a later run than this note, its
-figures hold.
+a table says otherwise, its figures come from the release 1.3 run, ``make signoff RECORD=1`` in a clone of commit
+ba968a3, and from the routed databases that it signed off. Its build started from an empty ``build/`` on the flow of
+commit 067c8fc, which ties the spare flops off and sizes the clock tree's leaves (``runs/release_1.3.rst``). ``make
+integration_figures`` gathers the figures from the last whole run into ``runs/integration_figures.rst``, and where
+that file names a later run than this note, its figures hold.
 
 Placement and the chain
 -----------------------
@@ -114,8 +114,8 @@ antenna check can therefore judge each net across the macro boundary. The cell f
 Clock
 -----
 
-``clk`` enters through a ``sg13g2_buf_16`` at the pin and a tree of about 1,880 buffers and 199 clock gates. The
-table gives the arrival of the rising edge at the 7,094 registers and the 8 SRAM clock pins, measured from the
+``clk`` enters through a ``sg13g2_buf_16`` at the pin and a tree of about 1,830 buffers and 199 clock gates. The
+table gives the arrival of the rising edge at the 7,022 registers and the 8 SRAM clock pins, measured from the
 ``clk`` pin on the extracted layout, midway between the early and late derated arrivals.
 
 .. list-table::
@@ -127,29 +127,29 @@ table gives the arrival of the rising edge at the 7,094 registers and the 8 SRAM
      - latest sink (ns)
      - skew, SRAMs included (ns)
    * - slow, 1.08 V, 125 C
-     - 1.816
-     - 1.428
-     - 1.952
-     - 0.524
+     - 1.818
+     - 1.421
+     - 1.950
+     - 0.528
    * - typical, 1.20 V, 25 C
-     - 1.172
-     - 0.922
-     - 1.253
-     - 0.331
+     - 1.169
+     - 0.912
+     - 1.250
+     - 0.338
    * - fast, 1.32 V, -40 C
-     - 0.811
-     - 0.646
-     - 0.864
-     - 0.219
+     - 0.803
+     - 0.631
+     - 0.854
+     - 0.222
 
-The earliest sinks are SRAM clock pins (1.428 to 1.538 ns at slow), which the tree clocks ahead of their read
-registers on purpose. Without the SRAMs the registers span 1.585 to 1.952 ns at slow, and sign-off gives their skew as
-0.367 ns. The 72 spare flops are leaves of the ungated clock spread over the band, which raised the mean by 0.15 ns
-against release 1.1. In the
+The earliest sinks are SRAM clock pins (1.421 to 1.550 ns at slow), which the tree clocks ahead of their read
+registers on purpose. Without the SRAMs the registers span 1.578 to 1.950 ns at slow, and sign-off gives their skew as
+0.371 ns. The 72 spare flops are not sinks, since their clock pins are tied low (*Spare cells* below). The leaves of
+the tree are ``sg13g2_buf_4``, which put the mean 0.15 ns later than release 1.1's tree of ``sg13g2_buf_16``. In the
 closure run of commit 0a235a2 ``u_list.local_insert``, which the tree also clocks early, lay among the earliest
 registers at 0.145 ns ahead of the mean; that figure was not measured again. The limits are 2.7 ns of insertion
 delay and 0.6 ns of skew. The early SRAM clock is not seen at the ports, and the 309 registers behind the ports lie
-within 0.091 ns of the mean at slow (0.065 ns at typical, 0.040 ns at fast).
+within 0.240 ns of the mean at slow (0.160 ns at typical, 0.098 ns at fast).
 
 The chip must balance two things against these arrivals:
 
@@ -157,11 +157,11 @@ The chip must balance two things against these arrivals:
   against the mean arrival at ``pkd``'s registers, not against the ``clk`` pin. The port budgets of the constraints
   count from that mean arrival.
 * Every copy has the same tree, so the four ``clk`` pins must be reached within the hop's hold margin of each other
-  (0.400 ns at fast in flat timing of the extracted copies, 0.450 ns with the Liberty views, below in *Chain hops*),
+  (0.415 ns at fast in flat timing of the extracted copies, 0.462 ns with the Liberty views, below in *Chain hops*),
   less the chip's own margin.
 
 The Liberty views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``, so a top timed with
-them sees the same latency. On the bench's sustained workload the clock network takes 54% of the macro's power
+them sees the same latency. On the bench's sustained workload the clock network takes 42% of the macro's power
 (*Power* below).
 
 Reset
@@ -242,20 +242,20 @@ The sign-off run fed the grid at exactly these points, with ideal supplies, and 
      - worst point
    * - VDD
      - 114
-     - 0.979 mV, 0.082% of 1.20 V
+     - 0.812 mV, 0.068% of 1.20 V
      - 2%
-     - the ``clk`` port buffer at (13.7, 585.4) um
+     - a buffer at (18.2, 654.1) um, near the west edge
    * - VSS
      - 94
-     - 0.744 mV, 0.062%
+     - 0.566 mV, 0.047%
      - 2%
-     - a clock buffer at (365.4, 741.1) um
+     - a buffer at (199.2, 612.1) um
 
 On the test top, whose TopMetal2 straps are fed only at its west and east edges (36 feed points on VDD, 34 on VSS),
-the straps add at most 0.711 mV on VDD and 0.716 mV on VSS (0.059% and 0.060%) against the 1% of the level above.
+the straps add at most 0.538 mV on VDD and 0.707 mV on VSS (0.045% and 0.059%) against the 1% of the level above.
 
 On the bench's sustained workload at the typical corner (1.20 V, 25 C) and 120 MHz, 140 us or about 16,800 cycles,
-sign-off puts ``pkd`` at 16.80 mW, about 14.0 mA from VDD:
+sign-off puts ``pkd`` at 12.71 mW, about 10.6 mA from VDD:
 
 .. list-table::
    :header-rows: 1
@@ -264,27 +264,77 @@ sign-off puts ``pkd`` at 16.80 mW, about 14.0 mA from VDD:
      - power (mW)
      - share
    * - clock network
-     - 8.99
-     - 53.5%
+     - 5.28
+     - 41.5%
    * - registers
-     - 5.96
-     - 35.4%
+     - 5.56
+     - 43.8%
    * - combinational logic
-     - 1.49
-     - 8.9%
+     - 1.50
+     - 11.8%
    * - eight SRAMs
      - 0.37
-     - 2.2%
+     - 2.9%
    * - total
-     - 16.80
+     - 12.71
      - 100%
    * - leakage, within the parts above
      - 0.014
-     - 0.08%
+     - 0.11%
 
 The figures leave out glitch power, because the workload's activity comes from a simulation without cell delays.
-Release 1.1 took 14.84 mW. The 1.97 mW more are the spare flops' clock leaves and the tree that reaches them, 1.56 mW
-of it in the clock network.
+
+``make power_breakdown`` splits the clock network and the registers further, from sign-off's power of each instance.
+The table gives the parts for this release and for release 1.2, whose clock network took 8.99 mW of 16.80 mW. The
+full tables, by unit and by clock gate with each enable's activity, are in ``runs/power_breakdown.rst`` and
+``runs/power_breakdown_1.2.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (mW)
+     - release 1.2
+     - release 1.3
+   * - CTS tree buffers
+     - 4.54
+     - 1.90
+   * - latency delay buffers
+     - 1.55
+     - 1.16
+   * - dummy loads
+     - 0.64
+     - 0.40
+   * - clock port and split buffers
+     - 0.02
+     - 0.02
+   * - clock gates
+     - 0.55
+     - 0.55
+   * - register clock pins
+     - 2.83
+     - 2.81
+   * - register rest (data, scan, reset, output)
+     - 3.03
+     - 3.03
+   * - SRAM clock pins (their charge only)
+     - 0.005
+     - 0.005
+   * - clock wire
+     - 1.19
+     - 0.96
+   * - spare flops and the tree cells that serve only them
+     - 0.59
+     - 0
+   * - clock network and registers
+     - 14.95
+     - 10.84
+
+Nearly all of the clock power is in the ungated part of the tree. The clock gates' enables are active in few cycles of
+the workload (the list entries' in 0.3%, the SRAM capture gates' in 2%), so the tree behind them costs little. In
+release 1.3 the tree's leaf buffers are ``sg13g2_buf_4`` where they were ``sg13g2_buf_16``, and the spare flops
+are tied off (*Spare cells* below). The causes and the trials are in the run records (*Clock power*). Of the 539
+free-running registers of release 1.2, 353 have an enable of their own, but none shares the enable of an existing
+clock gate, so none can move behind one without an RTL change.
 
 Chain hops
 ----------
@@ -315,17 +365,17 @@ buffers. The test top ``pkd_pair`` builds exactly that hop between ``u_upper`` a
      - the same cells
    * - edge at the receiving pin, rise and fall
      - 0.30 and 0.25 ns at slow, 0.18 and 0.15 ns at typical, 0.12 and 0.11 ns at fast, the mean of the 55 hop edges
-     - rise 0.246 to 0.311 ns and fall 0.210 to 0.267 ns at slow, 0.153 to 0.196 and 0.129 to 0.166 ns at typical,
-       0.101 to 0.131 and 0.090 to 0.120 ns at fast, in flat timing
+     - rise 0.246 to 0.311 ns and fall 0.209 to 0.267 ns at slow, 0.153 to 0.196 and 0.129 to 0.166 ns at typical,
+       0.100 to 0.131 and 0.090 to 0.120 ns at fast, in flat timing
    * - budgets
      - each copy leaves 5.4 ns of the 8.333 ns period to the outside of its chain ports, in and out
      -
 
 Sign-off of ``pkd_pair`` times the hops with ``pkd``'s Liberty views, in ``func`` with the 5% derates. Flat timing
 of both copies' extracted netlists with the same derates finds 0.05 to 0.11 ns less hold slack than the views, so
-the chip should budget against the flat figures. In both, the worst setup path is ``chain_out_valid`` to
-``chain_in_valid``, and the worst hold path is ``chain_out_data[1]`` to ``chain_in_data[1]`` at slow and typical and
-``chain_out_data[42]`` to ``chain_in_data[42]`` at fast.
+the chip should budget against the flat figures. The worst setup path is ``chain_out_data[28]`` at slow and
+``chain_out_valid`` to ``chain_in_valid`` at typical and fast. The worst hold path is ``chain_out_data[7]`` at slow
+and ``chain_out_data[39]`` at typical and fast.
 
 .. list-table::
    :header-rows: 1
@@ -336,20 +386,20 @@ the chip should budget against the flat figures. In both, the worst setup path i
      - worst hop setup slack, flat (ns)
      - worst hop hold slack, flat (ns)
    * - slow
-     - 4.922
-     - 1.208
-     - 4.773
-     - 1.095
+     - 4.959
+     - 1.244
+     - 4.791
+     - 1.134
    * - typical
-     - 6.149
-     - 0.724
-     - 6.051
-     - 0.654
+     - 6.207
+     - 0.741
+     - 6.114
+     - 0.675
    * - fast
-     - 6.835
-     - 0.450
-     - 6.769
-     - 0.400
+     - 6.866
+     - 0.462
+     - 6.803
+     - 0.415
 
 A hop that is longer than 1.2 mm, jogs, changes layer or passes a buffer no longer matches these assumptions, and
 the chip must check again:
@@ -367,7 +417,7 @@ Test
 ----
 
 Full scan uses eight chains from ``scan_in[i]`` to ``scan_out[i]``, stitched after placement by location, and they
-hold all 7,094 flip-flops of the macro, the 72 spare flops among them. There is one clock, so the chains need no
+hold all 7,022 flip-flops of the logic. The 72 spare flops are tied off and stay off them (*Spare cells* below). There is one clock, so the chains need no
 lockup latches.
 
 .. list-table::
@@ -402,46 +452,46 @@ capture ``test_mode`` bypasses the reset synchronizer (*Reset* above), and ``rst
      - first flop, after ``scan_in[i]``
      - last flop, before ``scan_out[i]``
    * - 0
-     - 886
+     - 877
      - ``u_bank0.read_data[0]$_DFF_P_``
-     - ``u_map_writer.gen_bank[0].u_write_buffer.gen_entry[3].data[5]$_DFF_P_``
+     - ``u_map_writer.gen_bank[0].u_write_buffer.gen_entry[3].data[8]$_DFF_P_``
    * - 1
-     - 887
-     - ``u_map_writer.port_data[19]$_DFFE_PP_``
+     - 878
+     - ``u_map_writer.port_data[21]$_DFFE_PP_``
      - ``u_coord_ingress.gen_point[0].range_point[0]$_DFF_PN0_``
    * - 2
-     - 887
-     - ``u_map_writer.port_data[14]$_DFFE_PP_``
-     - ``u_coord_ingress.gen_point[12].doppler_point[2]$_DFF_PN0_``
+     - 878
+     - ``u_coord_ingress.gen_point[0].range_point[1]$_DFF_PN0_``
+     - ``u_coord_ingress.gen_point[30].range_point[0]$_DFF_PN0_``
    * - 3
-     - 887
-     - ``u_map_writer.port_addr[9]$_DFFE_PP_``
-     - ``u_coord_ingress.gen_point[2].doppler_point[0]$_DFF_PN0_``
+     - 878
+     - ``u_map_writer.port_data[0]$_DFFE_PP_``
+     - ``u_coord_ingress.skid_data[3]$_DFFE_PP_``
    * - 4
-     - 886
+     - 877
      - ``u_coord_ingress.skid_data[4]$_DFFE_PP_``
-     - ``u_list.g_bank[0].u_bank.g_entry[17].value[22]$_DFF_PN0_``
+     - ``u_list.g_bank[0].u_bank.g_entry[16].value[19]$_DFF_PN0_``
    * - 5
-     - 887
-     - ``u_list.g_bank[0].u_bank.g_entry[15].value[19]$_DFF_PN0_``
-     - ``spare_0_1_flop``
+     - 878
+     - ``u_list.g_bank[1].u_bank.g_entry[14].value[19]$_DFF_PN0_``
+     - ``u_list.g_bank[1].u_bank.g_entry[12].value[17]$_DFF_PN0_``
    * - 6
-     - 887
-     - ``u_list.g_bank[1].u_bank.g_entry[8].value[22]$_DFF_PN0_``
-     - ``spare_0_0_flop``
+     - 878
+     - ``u_list.g_bank[1].u_bank.g_entry[8].value[21]$_DFF_PN0_``
+     - ``u_map_writer.gen_bank[4].u_write_buffer.gen_entry[3].data[8]$_DFF_P_``
    * - 7
-     - 887
-     - ``u_map_writer.gen_bank[4].u_write_buffer.gen_entry[3].data[1]$_DFF_P_``
+     - 878
+     - ``u_map_writer.gen_bank[4].u_write_buffer.gen_entry[2].data[2]$_DFF_P_``
      - ``u_bank4.read_data[0]$_DFF_P_``
 
-A full load of the longest chain takes 887 shift cycles, 17.74 us at 50 MHz. The chains were traced in the routed
+A full load of the longest chain takes 878 shift cycles, 17.56 us at 50 MHz. The chains were traced in the routed
 database from each ``scan_out[i]`` back through the ``SCD`` pins and buffers to ``scan_in[i]``. No chain ends on a
 reset synchronizer flop or on a flop whose output drives more than four loads, so each ``scan_out[i]`` is taken
-from a short net of its own by one buffer. Chains 5 and 6 end on spare flops, whose outputs drive nothing else.
+from a short net of its own by one buffer.
 
 The chip's test mode constrains ``pkd`` as ``pkd_shift.sdc`` does: ``clk`` at 20 ns, ``scan_en`` and ``test_mode`` held
 at 1, and every input (``rst_n`` and ``scan_in`` among them) and every output given half the period, 10 ns, from the
-mean clock arrival. Sign-off of ``pkd`` in that mode leaves 4.265 ns of setup slack at slow and 0.045 ns of hold
+mean clock arrival. Sign-off of ``pkd`` in that mode leaves 4.290 ns of setup slack at slow and 0.051 ns of hold
 slack at fast. Capture is not timed as a mode of its own: its data paths are those of ``func``, at 20 ns instead of
 8.333 ns, and its reset paths are those of shift. The Liberty views hold ``test_mode`` at 0, so at the chip they
 give the scan arcs (``scan_in``, ``scan_out``, ``scan_en``) but not ``rst_n``'s direct path to every register's
@@ -500,7 +550,7 @@ Hand-off views
 
 ``make views`` builds every view below in ``build/pkd/views`` from the routed database. The abstract, the three
 timing models and the two constraint files are also committed in ``views/``. Sign-off compares them with each
-rebuild, and the release 1.2 run on commit be27e70, in a clone with its own build from an empty ``build/``, found
+rebuild, and the release 1.3 run, in a clone of commit ba968a3 with its own build from an empty ``build/``, found
 them equal to the views that it built.
 
 .. list-table::
@@ -541,7 +591,7 @@ counts from the ``clk`` pin.
 
 On the test top the models agree with flat timing of both copies' extracted netlists on all 110 hop paths (the worst
 setup and the worst hold path of each of the 55 hops), against the specification's 3%, as ``make pair_models`` found
-within the release 1.2 run on commit be27e70:
+within the release 1.3 run:
 
 .. list-table::
    :header-rows: 1
@@ -550,11 +600,11 @@ within the release 1.2 run on commit be27e70:
      - worst difference, views against flat
      - paths beyond 3%
    * - slow
-     - +0.97% (``hop_data[47]``, hold)
+     - +0.88% (``hop_data[47]``, hold)
      - 0 of 110
    * - typical
-     - +0.64% (``hop_data[47]``, hold)
+     - -0.71% (``hop_data[20]``, hold)
      - 0 of 110
    * - fast
-     - +0.95% (``hop_data[47]``, hold)
+     - +0.86% (``hop_data[47]``, hold)
      - 0 of 110

@@ -65,7 +65,12 @@ if {$part eq "clock"} {
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
         set name [get_full_name $pin]
-        if {![string is double -strict $early] || ![string is double -strict $late] || $late > 1e9} {
+        # Spare flops have their clock pins tied low.
+        if {[string match spare_*_flop/CLK $name]} {
+            puts "SPARE $name"
+            continue
+        }
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e9 || abs($early) > 1e9} {
             puts "UNCLOCKED $name"
             continue
         }
