@@ -163,6 +163,16 @@ DRC the detailed router's markers.
      - 0
      - 0
      - 879,505
+   * - spare flops tied off, leaves of ``sg13g2_buf_4``, release 1.3, from an empty build (:doc:`release_1.3`,
+       :doc:`clock_power`)
+     - ba968a3 (flow 067c8fc), 7579c5f (RTL)
+     - second ECO round, sign-off
+     - +0.181
+     - 0
+     - 0.048
+     - 0
+     - 0
+     - 872,910
 
 Runs of pkd_pair
 ----------------
@@ -209,10 +219,16 @@ the record gives.
      - +0.433
      - +0.113
      - 0
+   * - release 1.3 (:doc:`release_1.3`)
+     - ``pkd`` of flow 067c8fc, spare flops tied off
+     - ``SIGNOFF PASS``, 29 passed; 30 with ``--release``
+     - +0.261
+     - +0.101
+     - 0
 
 RTL freeze is declared at the RTL of commit 7579c5f: the passing sign-off run of ``pkd`` calls for no RTL change. From
 then on an RTL change needs a reason from a report, a review row or a failing test.
 
 ``pkd_placed.png`` is the layout of the last placed run, written by ``make image``; ``pkd_routed.png`` that of the
 passing routed run of release 1.1, written by ``make image_routed``. ``pkd_units.png`` is the routed layout of
-release 1.2 with its units in colour, written by ``make image_units``.
+release 1.3 with its units in colour, written by ``make image_units``.

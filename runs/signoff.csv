@@ -3,28 +3,28 @@ pkd,bench_cycles,16800
 pkd,bench_idle_cells_per_cycle,1
 pkd,bench_latency_cycles,14
 pkd,bench_loaded_cells_per_cycle,0.939
-pkd,cell_area_um2,879505
+pkd,cell_area_um2,872910
 pkd,core_area_um2,2.09625e+06
 pkd,die_area_um2,2.14174e+06
 pkd,excepted_endpoints,0
 pkd,exceptions,4
-pkd,hold_slack_ns,0.045201
+pkd,hold_slack_ns,0.048226
 pkd,period_ns,8.333
-pkd,power_mw,16.8018
-pkd,setup_slack_ns,0.158196
+pkd,power_mw,12.7055
+pkd,setup_slack_ns,0.18113
 pkd,synth_cells,41239
-pkd,timed_endpoints,37152
-pkd,wire_length_um,2.56698e+06
+pkd,timed_endpoints,36864
+pkd,wire_length_um,2.54779e+06
 pkd_pair,bench_cycles,25020
 pkd_pair,cell_area_um2,4145.9
 pkd_pair,core_area_um2,6.79391e+06
 pkd_pair,die_area_um2,6.88184e+06
 pkd_pair,excepted_endpoints,0
 pkd_pair,exceptions,4
-pkd_pair,hold_slack_ns,0.113082
+pkd_pair,hold_slack_ns,0.100561
 pkd_pair,period_ns,8.333
-pkd_pair,power_mw,33.8901
-pkd_pair,setup_slack_ns,0.433444
+pkd_pair,power_mw,25.7029
+pkd_pair,setup_slack_ns,0.261361
 pkd_pair,synth_cells,0
 pkd_pair,timed_endpoints,650
 pkd_pair,wire_length_um,84263.6

@@ -8,7 +8,7 @@ IHP SG13G2 at 120 MHz around eight 512x32 single-port SRAMs that hold two frames
 
 ![routed pkd, units in colour](runs/pkd_units.png)
 
-The routed `pkd` of release 1.2 at `LIST_DEPTH` = 24 (flow of commit a71057f), drawn by `make image_units` with each
+The routed `pkd` of release 1.3 at `LIST_DEPTH` = 24 (flow of commit 067c8fc), drawn by `make image_units` with each
 unit in its own colour and the 72 clusters of spare cells in black.
 The SRAM rows along the north and south edges face their pins to the logic band, the map, coordinate, clock, reset and
 scan pins are on the west edge, and the chain enters at the north edge and leaves at the south edge over the gap in
@@ -18,11 +18,11 @@ each SRAM row. The list covers half of the band, and its entries stretch across 
 
 The placed figures come from a clean clone of commit 8fef36b (RTL of e8a9ea3) run by `.ci/run`, with timing after
 detailed placement, an ideal clock and placement parasitics. The routed, sign-off and model check figures come from
-the release 1.2 run ([runs/release_1.2.rst](runs/release_1.2.rst)): `make signoff RECORD=1` on commit be27e70 in a
-clone whose `build/` started empty, with the flow of commit a71057f and the RTL of 7579c5f. Sign-off's figures are in
-`runs/signoff.csv` (commit 9f3b97d). Timing is at the slow corner (1.08 V, 125 C) in `func` unless the row says
+the release 1.3 run ([runs/release_1.3.rst](runs/release_1.3.rst)): `make signoff RECORD=1` in a clean clone of the
+release commit ba968a3 whose `build/` started empty, with the flow of commit 067c8fc and the RTL of 7579c5f.
+Sign-off's figures are in `runs/signoff.csv`, committed from that run. Timing is at the slow corner (1.08 V, 125 C) in `func` unless the row says
 otherwise, with scan flops, clock gates, 5% derates and 0.25 ns setup uncertainty in. Cell counts and areas from
-synthesis leave out the 792 spare cells, which the flow adds at placement; the routed cell area includes them.
+synthesis leave out the 864 spare cells, which the flow adds at placement; the routed cell area includes them.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,37 +32,45 @@ synthesis leave out the 792 spare cells, which the flow adds at placement; the r
 | size | about 32,000 cells, K from 24 to 40 | 33,426 logic cells at K = 24, spares left out | [runs/sizing.rst](runs/sizing.rst) |
 | setup after placement | at least -0.42 ns | -0.019 ns | [runs/placement_k24.rst](runs/placement_k24.rst) |
 | starting utilization | 52% of the area left by SRAMs and halos | 51.9% | `make floorplan` |
-| outline | at most 2,141,745 um2 of die (goal), about 1.6 : 1 | 2,141,745 um2 (1,845.60 x 1,160.46 um), core 1.598 : 1 | release 1.2 |
-| spare cells | every register near spares | 792 in 72 clusters, 12,410 um2; every register within 140 um of a cluster | `make check_floorplan` |
-| setup, routed, after the ECO rounds | at least 0 in every mode and corner | +0.158 ns (slow, `func`); before the ECO rounds -0.085 ns at the list entries' clock gates | release 1.2 |
-| hold, routed | at least 0 | +0.045 ns (fast) | release 1.2 |
-| clock tree | at most 2.7 ns insertion, 0.6 ns skew | 1.816 ns mean at the registers, 0.524 ns skew with the SRAMs and 0.367 ns without (sign-off); 1.849 ns and 0.508 ns after the tree (`make check_clock_tree`) | release 1.2 |
-| slew, capacitance, fanout | Liberty's and the SDC's | no miss | release 1.2 |
-| static IR drop at the chip's 114 VDD and 94 VSS feed points | at most 2% per rail | VDD 0.979 mV (0.082%), VSS 0.744 mV (0.062%) | release 1.2 |
-| power on the workload | | 16.8 mW at typical, 9.0 mW of it in the clock | release 1.2 |
-| DRC, LVS, antennas, router | no marker | 0, clean, 0, 0 | release 1.2 |
-| equivalence, RTL against netlist, crossings, gate-level bench | pass | pass | release 1.2 |
-| RTL line and branch coverage | at least 90% | 100% and 99.5% | release 1.2 |
-| mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 | release 1.2 |
-| committed views equal to a rebuild | `rebuilt` | 6 of 6, the rebuild from an empty `build/` in another clone | release 1.2 |
-| scan shift through eight chains | every chain shifts its pattern | pass, 886 to 887 flops a chain, the 72 spare flops among them | `make scan_shift` |
+| outline | at most 2,141,745 um2 of die (goal), about 1.6 : 1 | 2,141,745 um2 (1,845.60 x 1,160.46 um), core 1.598 : 1 | release 1.3 |
+| spare cells | every register near spares | 864 in 72 clusters, 12,933 um2; every register within 140 um of a cluster; the spare flops tied off | `make check_floorplan` |
+| setup, routed, after the ECO rounds | at least 0 in every mode and corner | +0.181 ns (slow, `func`); +0.053 ns before the ECO rounds | release 1.3 |
+| hold, routed | at least 0 | +0.048 ns (fast); -0.007 ns before the ECO rounds | release 1.3 |
+| clock tree | at most 2.7 ns insertion, 0.6 ns skew | 1.818 ns mean at the registers, 0.528 ns skew with the SRAMs and 0.371 ns without (sign-off); 1.808 ns and 0.497 ns after the tree (`make check_clock_tree`) | release 1.3 |
+| slew, capacitance, fanout | Liberty's and the SDC's | no miss | release 1.3 |
+| static IR drop at the chip's 114 VDD and 94 VSS feed points | at most 2% per rail | VDD 0.812 mV (0.068%), VSS 0.566 mV (0.047%) | release 1.3 |
+| power on the workload at typical (goal) | at most 14.5 mW | 12.71 mW; 14.84 mW in release 1.1 (0b795b8) and 16.80 mW in release 1.2 (186a7da) | release 1.3 |
+| clock power on the workload at typical (goal) | at most 7.0 mW | 5.28 mW; 7.43 mW in release 1.1 and 8.99 mW in release 1.2 | release 1.3 |
+| spares' power | at most 0.2 mW | 0 (the spare flops and any tree cells that serve only them) | `make power_breakdown` |
+| DRC, LVS, antennas, router | no marker | 0, clean, 0, 0 | release 1.3 |
+| equivalence, RTL against netlist, crossings, gate-level bench | pass | pass | release 1.3 |
+| RTL line and branch coverage | at least 90% | 100% and 99.5% | release 1.3 |
+| mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 | release 1.3 |
+| committed views equal to a rebuild | `rebuilt` | 6 of 6, the rebuild from an empty `build/` in a clone of the release commit | release 1.3 |
+| scan shift through eight chains | every chain shifts its pattern | pass, 877 to 878 flops a chain; the 72 spare flops are tied off and off the chains | `make scan_shift` |
 | four-state reset | no control output unknown after reset | pass | `make four_state` |
 | antenna figures in the abstract | every signal pin | 194 of 194 (129 inputs, each with a diode) | `make check_lef_antenna` |
-| Liberty views against flat timing | within 3% on every chain hop, without derates | pass at slow, typical and fast; worst +0.97% (`hop_data[47]` hold, slow) | `make pair_models` |
-| test top `pkd_pair`, every check in both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`); setup +0.433 ns (slow), hold +0.113 ns; static drop VDD 0.711 mV, VSS 0.716 mV; 27 of 30 mutants | `make pair_signoff` |
+| Liberty views against flat timing | within 3% on every chain hop, without derates | pass at slow, typical and fast; worst +0.88% (`hop_data[47]` hold, slow) | `make pair_models` |
+| test top `pkd_pair`, every check in both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`); setup +0.261 ns (slow), hold +0.101 ns; static drop VDD 0.538 mV, VSS 0.707 mV; 27 of 30 mutants | `make pair_signoff` |
 
 ## Status
 
-Release 1.2 is signed off at both levels from a build that started from an empty `build/`
-([runs/release_1.2.rst](runs/release_1.2.rst)). In a clone of the flow of commit a71057f, `make final` built the
-layout and `make signoff RECORD=1` on commit be27e70 gave SIGNOFF PASS for `pkd` with 30 checks, `rebuilt` and the
-outline goal among them, and for the test top with 29. Every other target of `make signoff` passed, the model check
-at all three corners among them. `signoff run --release` then gave SIGNOFF PASS for `pkd` with 32 checks, the eight
-planted faults each caught by its check, and for `pkd_pair` with 30. That clone was made at commit 5f4ca72 and brought
-to be27e70 and 9f3b97d, which changed only views, records and docs, so no stage was rebuilt. The committed views come
-from a second build from an empty `build/`, made at the same time, whose routed database is equal byte for byte.
-`signoff/pending` is empty. RTL freeze stands at the RTL of commit 7579c5f, and no RTL change has been made since. The
-outline is fixed at 1,845.60 x 1,160.46 um. Release 1.1 (commit 0b795b8) stays buildable from its commit.
+Release 1.3 is signed off at both levels from a clean clone of the release commit ba968a3 whose `build/` started
+empty ([runs/release_1.3.rst](runs/release_1.3.rst)). There `make signoff RECORD=1` gave SIGNOFF PASS for `pkd` with
+30 checks, `rebuilt`, the outline goal and the two power goals among them, and for the test top with 29. Every other
+target of `make signoff` passed, the model check at all three corners among them. `signoff run --release` then gave
+SIGNOFF PASS for `pkd` with 32 checks, the eight planted faults each caught by its check, and for
+`pkd_pair` with 30. `signoff/pending` is empty. Every stage file and view of `pkd` in the clone equals,
+byte for byte and SPEF dates aside, that of the build in the working checkout whose views are committed
+(`runs/checksums.txt`; host and tools in `runs/host.txt`). RTL
+freeze stands at the RTL of commit 7579c5f, and no RTL change has been made since. The outline is fixed at 1,845.60 x
+1,160.46 um. Releases 1.2 (commit 186a7da) and 1.1 (commit 0b795b8) stay buildable from their commits.
+
+Release 1.3 takes 12.71 mW on the workload at typical, 5.28 mW of it in the clock, against 16.80 and 8.99 mW in
+release 1.2 and 14.84 and 7.43 mW in release 1.1. The spare flops are tied off and leave the clock tree and the scan
+chains, so they cost nothing until an ECO clocks one (the steps are in the integration notes, *ECOs*), and the
+tree's leaf buffers are `sg13g2_buf_4` where they were `sg13g2_buf_16` ([runs/clock_power.rst](runs/clock_power.rst)).
+`make power_breakdown` splits the clock and register power by part, unit and clock gate for each release.
 
 Release 1.1 had been signed off on one build, and a later `make signoff` in a clean clone of 0b795b8 from an empty
 `build/` failed `rebuilt` at `pkd` (setup +0.074 ns) and `levels` at the test top; its logs are not kept here. A
@@ -72,23 +80,25 @@ database, the DEF and the six views ([runs/repeat.rst](runs/repeat.rst)), so wha
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`, with `map_ready` given cycle by cycle), the review
 table (`doc/design_review.rst`), the floorplan and integration notes, the reference model, the RTL of every unit at
 full size, the testbenches of both levels (locked), the constraints of both modes, the flow from synthesis to GDS with
-its two ECO rounds, the spare cells, the hand-off views (committed in `views/`, with antenna figures in the abstract)
+its two ECO rounds, the spare cells with their flops tied off, the power breakdown and goals, the hand-off views (committed in `views/`, with antenna figures in the abstract)
 and the test top, the project's own checks (floorplan, spares and scan, port resets, clock tree, scan shift,
 four-state reset, flat timing, model check and the abstract's antenna figures), the unit table and picture
 (`make image_units`), and RTL freeze. The ECO round's SRAM output and enable mends find nothing: the read registers
 sit at their SRAM pins and every enable driver beside its gate (review R18 and R19). No scan chain ends on a flop that
 drives more than four loads, so every `scan_out` is taken from a short net of its own (R24).
 
-Open: the list insertion loop still misses setup on the routed database before the ECO rounds, by 0.085 ns at the
-entries' clock gates in release 1.2, and the rounds' timing repair closes it. Unit fences that place the list as one
-block on the chain column halved each entry's span and each broadcast, and the loop still missed by 0.347 ns, since
-its delay lies in the buffer trees that the kit's fanout limit of 8 imposes and in the key compare
-([runs/unit_plan.rst](runs/unit_plan.rst)). The fences stay a trial behind `UNIT_FENCES=1`. The next change is a
-registered target bank select, a change to the microarchitecture after RTL freeze that has not been made. The spare
-flops cost 1.56 mW of clock power, as lone leaves of the ungated clock. The specification's limits for the test top
-give no `cells` (sign-off's size check takes the 64,000 of two copies from `signoff/pkd_pair.toml`) and name only the
-clock `clk`. Earlier releases: 1.1 ([runs/release_1.1.rst](runs/release_1.1.rst)) and 1.0
-([runs/release_1.0.rst](runs/release_1.0.rst)).
+Open: the 57 latency delay buffers that the tree builder puts on the ungated clock take 1.16 mW of the 5.28 mW,
+next to 1.90 mW in the other tree buffers. Resizing them after the tree saved about 1.1 mW on the tree database but broke the 0.6 ns skew
+limit, so it would need a balancing step of its own, which has not been written. The list insertion loop meets setup
+before the ECO rounds in this build (+0.053 ns, where release 1.2 missed by 0.085 ns), but why it gained was not
+traced, and the registered target bank select that would give it margin by design was not made (a change after RTL
+freeze). The unit fences stay a trial behind `UNIT_FENCES=1` ([runs/unit_plan.rst](runs/unit_plan.rst)). The 72
+spare flops are not scan tested, since they hold no logic; one that an ECO uses stays off the chains unless the ECO
+stitches it in. The registers behind the ports now spread 0.240 ns from the mean arrival at slow (0.091 ns in release
+1.2), which sign-off's `clocks` check passes. The specification's limits for the test top give no `cells`
+(sign-off's size check takes the 64,000 of two copies from `signoff/pkd_pair.toml`) and name only the clock `clk`.
+Earlier releases: 1.2 ([runs/release_1.2.rst](runs/release_1.2.rst)), 1.1
+([runs/release_1.1.rst](runs/release_1.1.rst)) and 1.0 ([runs/release_1.0.rst](runs/release_1.0.rst)).
 
 Known weaknesses: one mutant of `pkd` survives its bench. It changes a divider quotient of 128 into 127, which both
 round to an offset of 64, so no input can show it. At the test top three mutants on `scan_in` survive, because the RTL
@@ -113,8 +123,9 @@ writes, lints the RTL, runs the unit benches, runs sign-off's `lock`, `design`, 
 checks, runs the flow through detailed placement with the floorplan and scan check and the port-reset check (each also
 seen to fail on a spoiled copy), and runs sign-off's early checks on the placed `pkd` and the synthesized `pkd_pair`.
 It takes about ten minutes on 15 cores. `make signoff` rebuilds both levels to GDS, runs sign-off on each and the
-project's own checks. In the release 1.2 run, `make final` took 80 minutes from an empty `build/` beside a second
-build on the same 15 cores, and the rest of `make signoff` 36 minutes (`RECORD=1` writes `runs/signoff.csv`). `make signoff_pkd` runs the whole sign-off of `pkd` on the routed database, and `mk/pair.mk`
+project's own checks. In the release 1.3 run, `make signoff` took 100 minutes from an empty `build/`, the first 30 of them
+beside a second build on the same 15 cores (`RECORD=1` writes `runs/signoff.csv`), and it ends with `make checksums`
+and `make host_record`. `make signoff_pkd` runs the whole sign-off of `pkd` on the routed database, and `mk/pair.mk`
 holds the test top's stages.
 
 | command | result |
@@ -129,6 +140,7 @@ holds the test top's stages.
 | `make integration_figures` | `runs/integration_figures.rst` from the last whole run |
 | `make views_record` | sizes and checksums of the netlist, SPEF and GDS for the release record |
 | `make checksums` | `runs/checksums.txt`, the size and SHA-256 of every stage file and view of both levels in flow order (GDS with their dates zeroed), and `scripts/checksums.py --compare OTHER` names the first stage that differs from another list |
+| `make power_breakdown` | `runs/power_breakdown.rst`, the clock and register power of the last sign-off run by part, unit and clock gate, with the free-running registers by unit (`SIGNOFF_DIR` and `POWER_OUT` point it at another run) |
 | `make host_record` | `runs/host.txt`, the machine's CPU, cores, memory and OS, the tool versions and the flow's thread counts |
 
 `build/` holds every built file and is not committed. A stage reruns when the content of its inputs changes.
