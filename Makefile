@@ -24,11 +24,22 @@ export TMPDIR := /tmp
 # A stage reruns when the hash of its inputs changes, not their dates. Each stage's key file holds the hash of
 # its scripts, settings and the key of the stage before it, and is rewritten only when that hash changes.
 
+# REVISION=eco1 builds the metal revision pkd_eco1 in its own folder from release 1.3's routed database (mk/eco1.mk).
+REVISION ?=
+ifeq ($(REVISION),)
 DESIGN_JSON ?= designs/pkd.json
+export BUILD_DIR := build/pkd
+SIGNOFF_NAME := pkd
+else ifeq ($(REVISION),eco1)
+DESIGN_JSON := designs/pkd_eco1.json
+export BUILD_DIR := build/pkd_eco1
+SIGNOFF_NAME := pkd_eco1
+else
+$(error REVISION=$(REVISION): the revisions are release 1.3 (empty) and eco1)
+endif
 LIST_DEPTH ?=
 export THREADS ?= 8
 export UNIT_FENCES ?= 0
-export BUILD_DIR := build/pkd
 export SDC_FILE := constraints/pkd.sdc
 export LIST_DEPTH
 design_field = $(shell $(PYTHON) -c 'import json, sys; v = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(v) if isinstance(v, list) else v)' $(DESIGN_JSON) $(1) 2>/dev/null)
@@ -158,10 +169,12 @@ route: $(B)/10_route.gds
 eco: $(B)/12_eco.gds
 final: $(B)/final.odb $(B)/final.gds
 
+ifeq ($(REVISION),)
 $(B)/final.odb: $(B)/12_eco.odb
 	cp $< $@
 $(B)/final.gds: $(B)/12_eco.gds
 	cp $< $@
+endif
 
 # What CI runs of the flow: placement, the floorplan and scan check with its spoiled copy, and sign-off's early run.
 .PHONY: flow_ci
@@ -217,6 +230,7 @@ image_units_placed:
 include mk/ci.mk mk/integration.mk
 include mk/views.mk
 include mk/power.mk
+include mk/eco1.mk mk/eco1_checks.mk
 
 # ---------------------------------------------------------------------------
 # sign-off
@@ -229,7 +243,7 @@ signoff_early: $(B)/5_place.odb
 	$(SIGNOFF) run signoff/pkd.toml --early $(B)/5_place.odb
 
 signoff_pkd: $(B)/final.odb $(B)/final.gds
-	$(SIGNOFF) run signoff/pkd.toml $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_RECORD)
 
 # ---------------------------------------------------------------------------
 # run records

@@ -5,6 +5,27 @@ This document gives what can be seen at the ports of ``pkd``: the ports, the han
 configuration registers, and the outcome wherever two requests can meet on one address or resource. The function
 behind the ports (peak test, interpolation, sort order) is in the specification, *Bharani-PKD specification*.
 
+Revisions
+---------
+
+The document covers release 1.3 of ``pkd`` and its metal revision ``pkd_eco1``. They differ in one bit of the
+configuration header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - revision
+     - header bit 5
+   * - release 1.3
+     - reserved, and ignored
+   * - ``pkd_eco1``
+     - the static-target notch, which drops the cells of Doppler bin 0 while it is set
+
+Senders keep reserved bits zero, so software written for release 1.3 sees no change on ``pkd_eco1``. In ``func`` with
+the notch clear, ``pkd_eco1`` behaves exactly as release 1.3 at every port and edge. Its latency, throughput and chain
+are those of release 1.3.
+
 Ports
 -----
 
@@ -158,8 +179,8 @@ A reset of the block alone (its neighbours keep running) has this outcome.
    * - cells and end-of-frame words in flight
      - lost
    * - configuration
-     - tile ID 0, chain head set, identity tables: the block must be configured again, and until then it discards
-       upstream words as a chain head does
+     - tile ID 0, chain head set, identity tables and (in ``pkd_eco1``) the notch clear: the block must be configured
+       again, and until then it discards upstream words as a chain head does
    * - list banks
      - empty, and no frame is waiting for upstream words
    * - a drain in progress
@@ -298,22 +319,25 @@ Bits 15:14 of ``coord_data`` give the kind of word. Reserved bits are ignored, a
      - bits 3:0 frame number, whose bit 0 is the frame's buffer; bits 13:4 reserved
    * - configuration header
      - ``10``
-     - bit 6 load tables, bit 4 chain head, bits 3:0 tile ID; bits 13:7 and 5 reserved
+     - bit 6 load tables, bit 5 notch (``pkd_eco1``), bit 4 chain head, bits 3:0 tile ID; bits 13:7 reserved, and
+       bit 5 in release 1.3
    * - configuration payload
      - ``11``
      - bits 7:0 one table point, signed Q1.7; bits 13:8 reserved
 
 A cell word asks for the peak test of one flagged cell of the map. A cell of range 0 or 63 (a halo row) is taken and
-gives no entry. The cells of a frame come in any order, and each cell is sent once. The end-of-frame word follows the
-frame's last cell and carries the frame number, which counts frames modulo 16. Its bit 0 must equal the buffer of the
-frame's cells.
+gives no entry. In ``pkd_eco1`` a cell of Doppler bin 0 is taken and gives no entry in the same way while the notch is
+set, and its powers still serve in the windows of bins 63 and 1. The cells of a frame come in any order, and each cell
+is sent once. The end-of-frame word follows the frame's last cell and carries the frame number, which counts frames
+modulo 16. Its bit 0 must equal the buffer of the frame's cells.
 
 Configuration
 ~~~~~~~~~~~~~
 
-A header sets the tile ID and the chain-head flag. With bit 6 set, the next 66 payload words load the range table's
-points 0 to 32 and then the Doppler table's points 0 to 32. Payload words that no header asks for are ignored. A packet
-that another kind of word cuts short leaves the points already written updated and the others as they were.
+A header sets the tile ID, the chain-head flag and, in ``pkd_eco1``, the notch. With bit 6 set, the next 66 payload
+words load the range table's points 0 to 32 and then the Doppler table's points 0 to 32. Payload words that no header
+asks for are ignored. A packet that another kind of word cuts short leaves the points already written updated and the
+others as they were. One header can set the notch and load the tables.
 
 .. list-table::
    :header-rows: 1
@@ -334,6 +358,9 @@ that another kind of word cuts short leaves the points already written updated a
    * - Doppler table, points 0 to 32
      - 4·i − 64
      - correction of the Doppler offset (identity after reset)
+   * - notch (``pkd_eco1``)
+     - 0
+     - while set, cells of Doppler bin 0 give no entry
 
 A header waits at the coordinate port until no cell or end-of-frame word is left between the port and entry assembly,
 so a configuration applies exactly to the cells after it. It does not wait for the result queue or the list. A new
@@ -355,7 +382,10 @@ Meeting points
      - outcome
    * - a configuration header and cells in flight
      - The header waits, with ``coord_ready`` low, until those cells have passed entry assembly. Cells before it use
-       the old configuration, cells after it the new one.
+       the old configuration, cells after it the new one. This holds for the notch too.
+   * - the notch set, and an upstream entry of Doppler bin 0 or the end of frame 0
+     - The notch drops local cells alone. The upstream entry is merged unchanged, and the end-of-frame word reaches the
+       list like any other, although its bits 5:0 are clear.
    * - a chain-head flag set while a bank waits for upstream words
      - The bank drains at once.
    * - a chain-head flag cleared while a bank drains

@@ -5,7 +5,9 @@ Bharani-PKD finds local peaks in one range slice of a radar's range-Doppler powe
 of a bin in both axes, and keeps the K strongest detections of a frame in a sorted list. Four copies stand in a column.
 Each copy merges the list of the copy above it into its own and passes the result down, so the last copy holds the K
 strongest peaks of the whole map. The macro ``pkd`` is built in IHP SG13G2 at 120 MHz (8.333 ns) around eight 512x32
-single-port SRAMs. The ports, word formats and handshake rules are in *Bharani-PKD interface*.
+single-port SRAMs. The ports, word formats and handshake rules are in *Bharani-PKD interface*. Release 1.3 is frozen,
+and revision ``pkd_eco1``, made from it in metal alone, adds a static-target notch to the peak test (section
+Static-target notch below).
 
 Normal operation
 ----------------
@@ -74,6 +76,24 @@ Autónoma de Querétaro), section 2.2, which defines dilation and erosion by a s
 whose processing unit applies them with a 3x3 mask. A cell whose power equals the maximum over its 3x3 window (the
 grayscale dilation of the map with a flat 3x3 element) is a local maximum, and the strict and non-strict comparisons
 above break the ties of a plateau.
+
+Static-target notch
+~~~~~~~~~~~~~~~~~~~
+
+Targets that stand still, such as walls and machines, return at Doppler bin 0 (zero velocity). Revision ``pkd_eco1``
+lets the CFAR engine keep them out of the list with a notch on that bin. Bit 5 of the configuration header sets or
+clears the notch register, which sits beside the tile ID in ``pkd_coord_ingress`` and resets to 0. Release 1.3 ignores
+the bit.
+
+While the notch is set, a cell of Doppler bin 0 is dropped at the peak test as a halo-row cell is. Its window is still
+read, and its power still serves as a neighbour of bins 63 and 1, whose tests do not change. So a plateau over bins 63,
+0 and 1 gives its one peak at bin 0 with the notch clear and none with it set, and a cell at bin 1 beside a higher
+bin 0 is no peak in either case. The notch touches nothing else. End-of-frame words pass as before, frame 0
+included, whose word also has bits 5:0 clear. Entries of an upstream list pass unchanged at any Doppler bin.
+
+A header that changes the notch waits, like any header, until the cells before it have passed entry assembly, so the
+new value applies to the cells after it. The notch adds one term to the peak decision and no pipeline stage, so the
+cycle counts below hold for both revisions.
 
 Interpolation
 -------------

@@ -1,12 +1,19 @@
 # Scan shift and four-state simulation of pkd, included by mk/ci.mk
 
+# The revision's chains change in the ECO, so its scan check reads the routed database.
+ifeq ($(REVISION),eco1)
+CHECKS_DIR := build/checks_eco1
+SCAN_SOURCE := $(B)/final.odb
+else
 CHECKS_DIR := build/checks
+SCAN_SOURCE := $(B)/5_place.odb
+endif
 SCAN_NETLIST := $(CHECKS_DIR)/scan/pkd_place.v
 SCAN_DAMAGED := $(CHECKS_DIR)/scan_fault/pkd_place_damaged.v
 
 .PHONY: scan_shift scan_shift_fault four_state four_state_fault
 
-$(SCAN_NETLIST): $(B)/5_place.odb scripts/scan_shift.tcl
+$(SCAN_NETLIST): $(SCAN_SOURCE) scripts/scan_shift.tcl
 	@mkdir -p $(@D)
 	PLACED=$< NETLIST=$@ $(OPENROAD) scripts/scan_shift.tcl > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; exit 1; }
 
@@ -18,7 +25,7 @@ scan_shift: $(SCAN_NETLIST)
 # simulation against the chains of the good netlist.
 scan_shift_fault: $(SCAN_NETLIST)
 	@mkdir -p $(dir $(SCAN_DAMAGED))
-	@DAMAGE=1 PLACED=$(B)/5_place.odb NETLIST=$(SCAN_DAMAGED) $(OPENROAD) scripts/scan_shift.tcl \
+	@DAMAGE=1 PLACED=$(SCAN_SOURCE) NETLIST=$(SCAN_DAMAGED) $(OPENROAD) scripts/scan_shift.tcl \
 		> $(CHECKS_DIR)/scan_fault/netlist.log 2>&1 || { tail -5 $(CHECKS_DIR)/scan_fault/netlist.log; exit 1; }
 	@grep "^DAMAGE" $(CHECKS_DIR)/scan_fault/netlist.log
 	@if $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_DAMAGED) --expect $(SCAN_NETLIST) \
@@ -32,12 +39,12 @@ scan_shift_fault: $(SCAN_NETLIST)
 	@echo "scan_shift fails on the spoiled netlist, as it should"
 
 four_state:
-	$(PYTHON) scripts/four_state.py --work $(CHECKS_DIR)/four_state
+	$(PYTHON) scripts/four_state.py --design $(DESIGN_JSON) --work $(CHECKS_DIR)/four_state
 
 # The same run with the reset of chain_out_last taken out of a copy of the RTL must fail.
 four_state_fault:
 	@mkdir -p $(CHECKS_DIR)/four_state_fault
-	@if $(PYTHON) scripts/four_state.py --fault --work $(CHECKS_DIR)/four_state_fault \
+	@if $(PYTHON) scripts/four_state.py --design $(DESIGN_JSON) --fault --work $(CHECKS_DIR)/four_state_fault \
 		> $(CHECKS_DIR)/four_state_fault/check.log 2>&1; then echo "four_state passed a spoiled design"; exit 1; fi
 	@grep -m2 "^X at" $(CHECKS_DIR)/four_state_fault/check.log; grep "^FOUR_STATE" $(CHECKS_DIR)/four_state_fault/check.log
 	@grep -q "chain_out_last x" $(CHECKS_DIR)/four_state_fault/check.log || { echo "chain_out_last was never unknown"; exit 1; }

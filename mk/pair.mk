@@ -1,7 +1,14 @@
 # The test top pkd_pair, included by the Makefile
 
-PAIR_JSON := designs/pkd_pair.json
-PAIR_DIR := build/pkd_pair
+# On the revision the test top is a level of its own, pkd_pair_eco1, in its own folder, so that neither build
+# overwrites the other's databases.
+ifeq ($(REVISION),eco1)
+PAIR_NAME := pkd_pair_eco1
+else
+PAIR_NAME := pkd_pair
+endif
+PAIR_JSON := designs/$(PAIR_NAME).json
+PAIR_DIR := build/$(PAIR_NAME)
 export PAIR_DIR
 export PAIR_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PAIR_JSON)"))["files"]))')
 P := $(PAIR_DIR)
@@ -10,13 +17,13 @@ PAIR_THREADS ?= 4
 .PHONY: pair_synth pair_early
 pair_synth: $(P)/synth.v
 
-$(P)/synth.v: $(PAIR_JSON) $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/pkd_pair.json"))["files"]))') flow/pair_synth.tcl
+$(P)/synth.v: $(PAIR_JSON) $(PAIR_FILES) flow/pair_synth.tcl
 	@mkdir -p $(P)
 	$(YOSYS) -c flow/pair_synth.tcl > $(P)/synth.log 2>&1 || { tail -20 $(P)/synth.log; exit 1; }
 
 # sign-off's early run on the synthesized test top: constraints and exceptions in both modes
 pair_early: $(P)/synth.v
-	$(SIGNOFF) run signoff/pkd_pair.toml --early $(P)/synth.v --out build/signoff_early_pair -j $(PAIR_THREADS)
+	$(SIGNOFF) run signoff/$(PAIR_NAME).toml --early $(P)/synth.v --out build/signoff_early_$(PAIR_NAME) -j $(PAIR_THREADS)
 
 # ---------------------------------------------------------------------------
 # pkd's views
@@ -151,7 +158,7 @@ pair_models_fault: $(P)/flat/hops_slow.tsv
 
 .PHONY: pair_signoff
 pair_signoff: $(P)/final.odb $(P)/final.gds
-	$(SIGNOFF) run signoff/pkd_pair.toml -j $(PAIR_THREADS) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/$(PAIR_NAME).toml -j $(PAIR_THREADS) $(SIGNOFF_RECORD)
 
 .PHONY: pair_image
 pair_image: $(P)/5_route.odb

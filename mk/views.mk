@@ -11,7 +11,7 @@ views: $(VIEWS)
 
 # The headers name the last commit that changed the database's sources, not HEAD, so that committing the
 # views leaves their headers and sign-off's comparison with a fresh build as they are.
-VIEWS_COMMIT = $(shell git log -1 --format=%h -- $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) flow)
+VIEWS_COMMIT = $(shell git log -1 --format=%h -- $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) flow $(if $(REVISION),eco))
 
 # timing models and parasitics, one corner a session
 $(V)/pkd_%.lib $(V)/pkd_%.spef: $(B)/final.odb flow/views.tcl $(OPENROAD_SCRIPTS)
@@ -56,9 +56,12 @@ check_lef_antenna_fault: $(V)/pkd.lef
 
 COMMITTED_VIEWS := pkd.lef $(foreach corner,$(VIEW_CORNERS),pkd_$(corner).lib) $(foreach mode,$(VIEW_MODES),pkd_$(mode).sdc)
 
+# Each revision's views have a folder of their own.
+VIEWS_FOLDER := views$(if $(REVISION),_$(REVISION))
+
 views_commit: $(addprefix $(V)/,$(COMMITTED_VIEWS)) check_lef_antenna
-	@mkdir -p views
-	cp $(addprefix $(V)/,$(COMMITTED_VIEWS)) views/
+	@mkdir -p $(VIEWS_FOLDER)
+	cp $(addprefix $(V)/,$(COMMITTED_VIEWS)) $(VIEWS_FOLDER)/
 
 views_record: $(V)/pkd.v $(V)/pkd.gds $(foreach corner,$(VIEW_CORNERS),$(V)/pkd_$(corner).spef)
 	@echo "hand-off views of commit $(VIEWS_COMMIT)"

@@ -52,14 +52,14 @@ class Tile:
 class Case:
     """A run's stimulus and expected lists, kept in step with the event-level model of the block."""
 
-    def __init__(self, name, title, seed):
+    def __init__(self, name, title, seed, revision="pkd"):
         self.name = name
         self.title = title
         self.rng = random.Random(seed)
         self.lines = []
         self.count = {"map": 0, "coord": 0, "up": 0}
         self.resets = 0
-        self.block = model.Block(K)
+        self.block = model.Block(K, revision)
         self.pending_up = []
         self.unchecked = set()
         self.param("depth", K)
@@ -475,6 +475,11 @@ def equal_keys(seed):
 def doppler_wrap(seed):
     case = Case("doppler_wrap", "plateaus across Doppler bins 63 and 0, a saturated ridge row", seed)
     case.param("watchdog", 20000)
+    doppler_wrap_frames(case)
+    return case
+
+
+def doppler_wrap_frames(case):
     rng = case.rng
     case.configure(model.Config(tile=9, head=True), load_tables=False)
 
@@ -551,7 +556,6 @@ def doppler_wrap(seed):
     case.write_tile(1, ridge, ridge_cells + flat_cells)
     case.cells(1, ridge_cells + flat_cells)
     case.eof(1)
-    return case
 
 
 def axis_peak(tile, r, c, b, range_d, doppler_d, scale=1):
@@ -841,6 +845,223 @@ def random_run(seed):
 
 RUNS = [workload, backpressure, reset, reset_lower, frame_switch, upstream, equal_keys, doppler_wrap,
         table_limits, chain_cut, config, random_run]
+
+
+# Revision pkd_eco1: header bit 5 sets the static-target notch, which drops every cell of Doppler bin 0.
+
+# Groups of cells around bin 0 take rows 2, 8, ... 56 and ordinary peaks rows 5, 11, ... 59, so no two windows
+# overlap. Row 62 is left out because the halo cell (63, 0) would sit in its window.
+GROUP_ROWS = list(range(2, 57, 6))
+PEAK_ROWS = list(range(5, 60, 6))
+
+
+class NotchFrame:
+    """A tile with peaks at bin 0 and beside it, and the cells that flag them."""
+
+    def __init__(self, case):
+        self.rng = case.rng
+        self.case = case
+        self.tile = Tile(case.rng)
+        self.rows = list(GROUP_ROWS)
+        self.rng.shuffle(self.rows)
+        self.cells = []
+
+    def zero_peak(self):
+        """A strong peak at bin 0, with bins 63 and 1 flagged. Returns the bin 0 cell, which is not in cells."""
+        r = self.rows.pop()
+        self.tile.peak(self.rng, r, 0, self.rng.randint(0xC000, 0xF000))
+        self.cells += [(r, 63), (r, 1)]
+        return (r, 0)
+
+    def beside_zero(self, c):
+        # A peak at bin 63 or 1, and the lower bin 0 cell beside it
+        r = self.rows.pop()
+        self.tile.peak(self.rng, r, c, self.rng.randint(0x9000, 0xB000))
+        self.cells += [(r, c), (r, 0)]
+
+    def zero_over_one(self):
+        # Bin 0 above bin 1, and bin 1 above its other neighbours: bin 1 stays no peak when bin 0 is notched.
+        r = self.rows.pop()
+        self.tile.peak(self.rng, r, 1, 0x7000)
+        self.tile.set(r, 0, 0x7400)
+        for dr in (-1, 1):
+            self.tile.set(r + dr, 0, 0x6000)
+            self.tile.set(r + dr, 63, 0x6000)
+        self.tile.set(r, 63, 0x6800)
+        self.cells += [(r, 1), (r, 0)]
+
+    def plateau(self):
+        # Bins 63, 0 and 1 equal: only bin 0 passes the test, so the notch leaves no peak in the row.
+        r = self.rows.pop()
+        power = self.rng.randint(0x5000, 0x6000)
+        for c in (62, 63, 0, 1, 2):
+            self.tile.set(r - 1, c, power - 0x200)
+            self.tile.set(r + 1, c, power - 0x100)
+            self.tile.set(r, c, power if c in (63, 0, 1) else power - 0x300)
+        self.cells += [(r, 62), (r, 63), (r, 0), (r, 1), (r, 2)]
+
+    def halo(self):
+        for r in (0, 63):
+            self.tile.set(r, 0, 0xF000)
+            self.cells.append((r, 0))
+
+    def peaks(self, count):
+        self.cells += scattered_peaks(self.case, self.tile, count, rows=PEAK_ROWS)
+
+    def shuffled(self):
+        cells = list(self.cells)
+        self.rng.shuffle(cells)
+        self.cells = []
+        return cells
+
+
+def notch_upstream(case, count):
+    """A list from the copy above, tile 1, with three strong entries at bin 0."""
+    rng = case.rng
+    entries = [model.pack_entry(1, r, 0, rng.randint(-64, 64), rng.randint(-64, 64), rng.randint(0xD000, 0xFFFF))
+               for r in rng.sample(range(1, 63), 3)]
+    entries += [model.pack_entry(1, rng.randint(1, 62), rng.randrange(1, 64), rng.randint(-64, 64),
+                                 rng.randint(-64, 64), rng.randint(0x1000, 0xB000)) for _ in range(count)]
+    return model.merge([], entries, K)
+
+
+def notch(seed):
+    case = Case("notch", "the static-target notch of revision pkd_eco1, after doppler_wrap's sequence", seed,
+                revision="pkd_eco1")
+    case.param("watchdog", 20000)
+    rng = case.rng
+    doppler_wrap_frames(case)
+    reference = doppler_wrap(seed)
+    if case.lines != reference.lines or case.block.drains != reference.block.drains:
+        raise RuntimeError(f"{case.name}: the first part differs from doppler_wrap")
+    opening = len(case.block.drains)
+
+    case.comment("the notch part starts once doppler_wrap's lists have drained, so that part runs as its own run")
+    case.wait("map", out=case.drained_words())
+    case.wait("coord", out=case.drained_words())
+    tables = [(random_table(rng), random_table(rng)) for _ in range(2)]
+
+    case.comment("frame 2, notch clear: a header that loads the tables, bin 0 peaks reported, bins 63 and 1 beside")
+    case.configure(model.Config(tile=2, head=False, range_table=tables[0][0], doppler_table=tables[0][1]))
+    frame = NotchFrame(case)
+    zeros = [frame.zero_peak() for _ in range(3)]
+    frame.beside_zero(63)
+    frame.beside_zero(1)
+    frame.zero_over_one()
+    frame.plateau()
+    frame.halo()
+    frame.peaks(3)
+    cells = frame.shuffled() + zeros
+    rng.shuffle(cells)
+    case.write_tile(0, frame.tile, cells)
+    case.cells(0, cells)
+    case.eof(2)
+    case.upstream_list(2, notch_upstream(case, 8))
+
+    case.comment("frame 3: the notch is set with new tables by a header that waits behind cells in flight, the")
+    case.comment("last of them a bin 0 peak, which is still reported; the frame's last cell is a notched bin 0 peak")
+    frame = NotchFrame(case)
+    before = frame.zero_peak()
+    frame.peaks(2)
+    first = frame.shuffled() + [before]
+    zeros = [frame.zero_peak() for _ in range(2)]
+    last = frame.zero_peak()
+    frame.beside_zero(63)
+    frame.beside_zero(1)
+    frame.zero_over_one()
+    frame.plateau()
+    frame.halo()
+    frame.peaks(2)
+    second = frame.shuffled() + zeros
+    rng.shuffle(second)
+    second.append(last)
+    case.write_tile(1, frame.tile, first + second)
+    case.cells(1, first)
+    case.configure(model.Config(tile=2, head=False, range_table=tables[1][0], doppler_table=tables[1][1],
+                                notch=True))
+    case.cells(1, second, wait_map=False)
+    case.eof(3)
+    case.upstream_list(3, notch_upstream(case, 8))
+
+    case.comment("frame 4: the notch is cleared by a header alone behind a notched bin 0 peak, and the first cell")
+    case.comment("after it is a bin 0 peak that is reported")
+    frame = NotchFrame(case)
+    zeros = [frame.zero_peak() for _ in range(2)]
+    before = frame.zero_peak()
+    frame.beside_zero(63)
+    frame.peaks(2)
+    first = frame.shuffled() + zeros
+    rng.shuffle(first)
+    first.append(before)
+    after = frame.zero_peak()
+    zeros = [frame.zero_peak() for _ in range(2)]
+    frame.plateau()
+    frame.zero_over_one()
+    frame.peaks(2)
+    second = frame.shuffled() + zeros
+    rng.shuffle(second)
+    second.insert(0, after)
+    case.write_tile(0, frame.tile, first + second)
+    case.cells(0, first)
+    case.configure(model.Config(tile=2, head=False, notch=False), load_tables=False)
+    case.cells(0, second, wait_map=False)
+    case.eof(4)
+    case.upstream_list(4, notch_upstream(case, 8))
+
+    case.comment("frame 5: head again with the notch set, once list 4 has come in whole")
+    case.wait("coord", up=case.count["up"])
+    case.configure(model.Config(tile=5, head=True, notch=True), load_tables=False)
+    frame = NotchFrame(case)
+    zeros = [frame.zero_peak() for _ in range(3)]
+    frame.beside_zero(1)
+    frame.peaks(4)
+    cells = frame.shuffled() + zeros
+    rng.shuffle(cells)
+    case.write_tile(1, frame.tile, cells)
+    case.cells(1, cells)
+    case.eof(5)
+
+    case.comment("a block reset with every list drained clears the notch: frame 15 reports its bin 0 peaks")
+    case.block_reset(6, coord=case.count["coord"], out=case.drained_words(), delay=10)
+    case.wait("map", resets=1)
+    case.wait("coord", resets=1)
+    frame = NotchFrame(case)
+    zeros = [frame.zero_peak() for _ in range(3)]
+    frame.beside_zero(63)
+    frame.plateau()
+    frame.peaks(3)
+    cells = frame.shuffled() + zeros
+    rng.shuffle(cells)
+    case.write_tile(1, frame.tile, cells)
+    case.cells(1, cells)
+    case.eof(15)
+
+    case.comment("frame 0 with the notch set ends with a notched bin 0 peak, and its end-of-frame word has bits 5:0")
+    case.comment("clear and must pass")
+    case.configure(model.Config(tile=7, head=True, notch=True), load_tables=False)
+    frame = NotchFrame(case)
+    zeros = [frame.zero_peak() for _ in range(2)]
+    last = frame.zero_peak()
+    frame.beside_zero(63)
+    frame.beside_zero(1)
+    frame.halo()
+    frame.peaks(3)
+    cells = frame.shuffled() + zeros
+    rng.shuffle(cells)
+    cells.append(last)
+    case.write_tile(0, frame.tile, cells)
+    case.cells(0, cells)
+    case.eof(0)
+
+    # Lists with room to spare show that every notched peak was dropped by the notch and not by the sort.
+    for number, words in case.block.drains[opening:]:
+        if words[-1]:
+            raise RuntimeError(f"{case.name}: list {number} is full")
+    return case
+
+
+# The notch run opens with doppler_wrap's whole sequence, so it takes that run's seed too.
+ECO1_RUNS = [(RUNS.index(doppler_wrap) + 1, notch)]
 
 
 # pkd_pair: u_upper (index 0) heads the column and u_lower (index 1) merges its lists. In pair_upstream u_upper
@@ -1269,7 +1490,7 @@ def main():
         return 0
 
     differ = []
-    for seed, run in enumerate(RUNS + PAIR_RUNS, start=1):
+    for seed, run in list(enumerate(RUNS + PAIR_RUNS, start=1)) + ECO1_RUNS:
         case = run(seed)
         path = os.path.join(args.out, f"{case.name}.case")
         text = case.text()

@@ -8,6 +8,9 @@ TABLE_POINTS = 33
 POWER_MAX = 0xFFFF
 FRAME_NUMBERS = 16
 
+# Release 1.3 ignores header bit 5, and revision pkd_eco1 takes it as the static-target notch.
+REVISIONS = ("pkd", "pkd_eco1")
+
 
 class UnwrittenWordError(LookupError):
     pass
@@ -35,23 +38,25 @@ def to_signed8(value):
 # Configuration
 
 class Config:
-    def __init__(self, tile=0, head=True, range_table=None, doppler_table=None):
+    def __init__(self, tile=0, head=True, range_table=None, doppler_table=None, notch=False):
         if not 0 <= tile <= 15:
             raise ValueError(f"tile ID {tile} is not four bits")
         self.tile = tile
         self.head = bool(head)
+        self.notch = bool(notch)
         self.range_table = check_table(range_table if range_table is not None else identity_table())
         self.doppler_table = check_table(doppler_table if doppler_table is not None else identity_table())
 
     def copy(self):
-        return Config(self.tile, self.head, self.range_table, self.doppler_table)
+        return Config(self.tile, self.head, self.range_table, self.doppler_table, self.notch)
 
     def __eq__(self, other):
         return (isinstance(other, Config) and self.tile == other.tile and self.head == other.head
+                and self.notch == other.notch
                 and self.range_table == other.range_table and self.doppler_table == other.doppler_table)
 
     def __repr__(self):
-        return f"Config(tile={self.tile}, head={self.head})"
+        return f"Config(tile={self.tile}, head={self.head}, notch={self.notch})"
 
 
 # Coordinate words
@@ -63,7 +68,8 @@ KIND_PAYLOAD = 0b11
 
 
 def config_words(cfg, load_tables=True):
-    header = (KIND_HEADER << 14) | (int(load_tables) << 6) | (int(cfg.head) << 4) | cfg.tile
+    header = ((KIND_HEADER << 14) | (int(load_tables) << 6) | (int(cfg.notch) << 5) | (int(cfg.head) << 4)
+              | cfg.tile)
     words = [header]
     if load_tables:
         for point in cfg.range_table + cfg.doppler_table:
@@ -86,7 +92,10 @@ def eof_word(frame):
 class Ingress:
     """Decodes coordinate words and keeps the configuration registers."""
 
-    def __init__(self):
+    def __init__(self, revision="pkd"):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision} is none of {', '.join(REVISIONS)}")
+        self.revision = revision
         self.reset()
 
     def reset(self):
@@ -105,6 +114,8 @@ class Ingress:
         if kind == KIND_HEADER:
             self.cfg.tile = word & 0xF
             self.cfg.head = bool((word >> 4) & 1)
+            if self.revision == "pkd_eco1":
+                self.cfg.notch = bool((word >> 5) & 1)
             if (word >> 6) & 1:
                 self.payload_left = 2 * TABLE_POINTS
             return ("header", self.cfg.tile, self.cfg.head)
@@ -320,6 +331,8 @@ def make_entry(cfg, mem, buffer, r, c):
     win = window(mem, buffer, r, c)
     if not is_peak(win, r, c):
         return None
+    if cfg.notch and c == 0:
+        return None
 
     b = win[1][1]
     above, below = win[0][1], win[2][1]
@@ -487,9 +500,9 @@ class Copy:
 class Block:
     """Event-level model of one pkd: map memory, coordinate ingress and list banks."""
 
-    def __init__(self, K=K_DEFAULT):
+    def __init__(self, K=K_DEFAULT, revision="pkd"):
         self.mem = MapMemory()
-        self.ingress = Ingress()
+        self.ingress = Ingress(revision)
         self.copy = Copy(K)
 
     @property

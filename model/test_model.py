@@ -633,6 +633,132 @@ def test_block_configuration_and_reset():
     expect(block.drains[1], (2, [m.pack_entry(0, 10, 20, 21, 0, 202), 0, 0, 0]), "map kept, head again")
 
 
+# Static-target notch of revision pkd_eco1
+
+def test_notch_header_bit():
+    expect(m.config_words(m.Config(tile=3, head=False, notch=True))[0], 0x8063, "header with tables")
+    expect(m.config_words(m.Config(tile=12, notch=True), load_tables=False), [0x803C], "header only")
+    expect(m.config_words(m.Config(tile=12), load_tables=False), [0x801C], "notch clear")
+    try:
+        m.Ingress("pkd_eco2")
+    except ValueError:
+        return
+    raise AssertionError("an unknown revision was accepted")
+
+
+def test_notch_register_by_revision():
+    release = m.Ingress()
+    revision = m.Ingress("pkd_eco1")
+    for ingress in (release, revision):
+        expect(ingress.cfg.notch, False, f"{ingress.revision} after reset")
+        ingress.take(0x8035)
+    expect(release.cfg, m.Config(tile=5), "release 1.3 ignores bit 5")
+    expect(revision.cfg, m.Config(tile=5, notch=True), "pkd_eco1 sets the notch")
+
+    revision.take(m.cell_word(0, 7, 0))
+    revision.take(m.eof_word(0))
+    revision.take(0xC0FF)
+    expect(revision.cfg.notch, True, "cells, ends of frame and payload leave the notch")
+    revision.take(0x8015)
+    expect(revision.cfg, m.Config(tile=5), "a header with bit 5 clear clears it")
+    revision.take(0x8075)
+    expect((revision.cfg.notch, revision.payload_left), (True, 66), "set together with a table load")
+    revision.reset()
+    expect(revision.cfg, m.Config(), "reset clears the notch")
+
+
+def test_notch_drops_bin_0_alone():
+    tile = flat_tile()
+    tile[10][0] = 300
+    tile[20][63] = 300
+    tile[30][1] = 300
+    tile[40][32] = 300
+    mem = memory_with(tile)
+    plain = m.Config(tile=4)
+    notched = m.Config(tile=4, notch=True)
+    expect([r for r in (10, 20, 30, 40) if peaks_of_row(plain, mem, 0, r)], [10, 20, 30, 40], "notch clear")
+    expect(m.make_entry(notched, mem, 0, 10, 0), None, "bin 0 notched")
+    for r, c in ((20, 63), (30, 1), (40, 32)):
+        expect(m.make_entry(notched, mem, 0, r, c), m.make_entry(plain, mem, 0, r, c), f"bin {c} unchanged")
+
+
+def test_notch_leaves_the_neighbours_window():
+    # Bin 0 is the plateau's only peak, so with the notch the row has none: bins 63 and 1 still see bin 0.
+    tile = flat_tile()
+    for c in (63, 0, 1):
+        tile[20][c] = 200
+    mem = memory_with(tile)
+    expect(peaks_of_row(m.Config(), mem, 0, 20), [0], "notch clear")
+    expect(peaks_of_row(m.Config(notch=True), mem, 0, 20), [], "notch set")
+
+    # A peak at bin 1 beside a lower bin 0 is reported, one beside a higher bin 0 is not.
+    tile = flat_tile()
+    tile[25][0] = 150
+    tile[25][1] = 200
+    tile[35][0] = 250
+    tile[35][1] = 200
+    mem = memory_with(tile)
+    expect(peaks_of_row(m.Config(notch=True), mem, 0, 25), [1], "bin 1 above bin 0")
+    expect(peaks_of_row(m.Config(notch=True), mem, 0, 35), [], "bin 0 above bin 1")
+
+
+def test_notch_and_halo_rows():
+    tile = flat_tile()
+    tile[0][0] = 1000
+    tile[63][0] = 1000
+    mem = memory_with(tile)
+    for r in (0, 63):
+        for cfg in (m.Config(), m.Config(notch=True)):
+            expect(m.make_entry(cfg, mem, 0, r, 0), None, f"range {r}, notch {cfg.notch}")
+
+
+def test_notch_in_the_block():
+    tile = flat_tile()
+    for r in (10, 20, 30):
+        tile[r][0] = 300 + r
+    tile[40][5] = 200
+    block = m.Block(K=4, revision="pkd_eco1")
+    for address, data in m.map_words_for_tile(0, tile):
+        block.map_write(address, data)
+
+    def entry(r, c, tile_id):
+        return m.make_entry(m.Config(tile=tile_id), block.mem, 0, r, c)
+
+    for word in m.config_words(m.Config(tile=3, head=False, notch=True)):
+        block.coord(word)
+    block.coord(m.cell_word(0, 10, 0))
+    block.coord(m.cell_word(0, 40, 5))
+    block.coord(m.config_words(m.Config(tile=3, head=False), load_tables=False)[0])
+    block.coord(m.cell_word(0, 20, 0))
+    block.coord(m.eof_word(0))
+    upstream = m.pack_entry(1, 50, 0, 3, -3, 0x0400)
+    expect(block.upstream(upstream, False, 0), "taken", "upstream bin 0")
+    block.upstream(0, False, 0)
+    block.upstream(0, False, 0)
+    block.upstream(0, True, 0)
+    expect(block.drains, [(0, [upstream, entry(20, 0, 3), entry(40, 5, 3), 0])], "cleared in mid-frame")
+
+    block.coord(m.config_words(m.Config(tile=6, notch=True), load_tables=False)[0])
+    block.coord(m.cell_word(0, 10, 0))
+    block.coord(m.cell_word(0, 40, 5))
+    block.coord(m.cell_word(0, 30, 0))
+    block.coord(m.eof_word(0))
+    expect(block.drains[1], (0, [entry(40, 5, 6), 0, 0, 0]), "end of frame 0 with the notch set")
+
+    block.reset()
+    block.coord(m.cell_word(0, 30, 0))
+    block.coord(m.eof_word(2))
+    expect(block.drains[2], (2, [entry(30, 0, 0), 0, 0, 0]), "reset clears the notch")
+
+    release = m.Block(K=4)
+    for address, data in m.map_words_for_tile(0, tile):
+        release.map_write(address, data)
+    release.coord(m.config_words(m.Config(tile=6, notch=True), load_tables=False)[0])
+    release.coord(m.cell_word(0, 10, 0))
+    release.coord(m.eof_word(0))
+    expect(release.drains, [(0, [entry(10, 0, 6), 0, 0, 0])], "release 1.3 reports bin 0")
+
+
 TESTS = [(name, function) for name, function in list(globals().items())
          if name.startswith("test_") and callable(function)]
 

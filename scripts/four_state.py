@@ -28,8 +28,8 @@ class Failure(Exception):
     pass
 
 
-def prepare_sources(work, fault):
-    design = json.loads((ROOT / "designs" / "pkd.json").read_text())
+def prepare_sources(work, fault, design_file):
+    design = json.loads((ROOT / design_file).read_text())
     sources = []
     copies = work / "rtl"
     copies.mkdir(parents=True, exist_ok=True)
@@ -40,7 +40,7 @@ def prepare_sources(work, fault):
             raise Failure(f"{name} is missing")
         text = path.read_text()
         changed = text
-        if fault and name == FAULT_FILE:
+        if fault and Path(name).name == Path(FAULT_FILE).name:
             changed, count = FAULT_LINE.subn("", changed)
             if count != 1:
                 raise Failure(f"{FAULT_FILE}: the reset of chain_out_last was found {count} times, not once")
@@ -60,6 +60,7 @@ def prepare_sources(work, fault):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", default="build/checks/four_state")
+    parser.add_argument("--design", default="designs/pkd.json", help="the design file whose RTL is simulated")
     parser.add_argument("--fault", action="store_true", help="simulate a copy in which chain_out_last has no reset")
     parser.add_argument("--timeout", type=int, default=60)
     args = parser.parse_args()
@@ -72,7 +73,7 @@ def main():
         for path in [BENCH, *KIT_MODELS]:
             if not path.exists():
                 raise Failure(f"{path} is missing")
-        sources = prepare_sources(work, args.fault)
+        sources = prepare_sources(work, args.fault, args.design)
         binary = work / "four_state.vvp"
         compile_log = work / "compile.log"
         command = ["iverilog", "-g2012", "-gsupported-assertions", "-DFUNCTIONAL", "-s", "four_state_tb",

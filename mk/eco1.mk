@@ -1,0 +1,59 @@
+# Revision pkd_eco1: the static-target notch, made in metal on release 1.3's routed database, included by the
+# Makefile
+#
+# The frozen RTL and flow stay as they are. The RTL change is eco/notch.patch, applied to a copy in build/pkd_eco1/rtl,
+# and the layout change is eco/notch.tcl, run on build/pkd/final.odb. Targets of the revision's own folder are made
+# with REVISION=eco1, which the eco1_* targets here pass on.
+
+E := build/pkd_eco1
+PKD_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/pkd.json"))["files"]))')
+ECO1_RTL := $(addprefix $(E)/,$(PKD_RTL))
+
+.PHONY: eco1_rtl eco1_synth eco1_final eco1_views eco1_signoff eco1_function
+
+# patched copy of the frozen RTL
+$(E)/rtl.key: designs/pkd.json $(PKD_RTL) eco/notch.patch FORCE
+	@mkdir -p $(E)
+	@sha256sum designs/pkd.json $(PKD_RTL) eco/notch.patch | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+
+$(ECO1_RTL) &: $(E)/rtl.key
+	rm -rf $(E)/rtl
+	mkdir -p $(E)/rtl
+	cp $(PKD_RTL) $(E)/rtl/
+	patch -d $(E) -p1 --quiet --no-backup-if-mismatch < eco/notch.patch
+	touch $(ECO1_RTL)
+
+eco1_rtl: $(ECO1_RTL)
+
+# The patched RTL goes through the frozen synthesis script. Its netlist is what equivalence compares the
+# revision's layout with.
+eco1_synth: eco1_rtl
+	$(MAKE) --no-print-directory REVISION=eco1 synth
+
+# the ECO on release 1.3's routed database
+ifeq ($(REVISION),eco1)
+ECO1_SCRIPTS := eco/notch.tcl eco/route.tcl eco/splice.py eco/finish.tcl
+
+# The base's last stage key stands for its routed database, whose content it hashes through every stage before.
+$(B)/eco_notch.key: build/pkd/12_eco.key $(ECO1_SCRIPTS) $(OPENROAD_SCRIPTS) FORCE
+	$(call key,$(filter-out FORCE,$^),threads=$(THREADS))
+$(B)/final.odb $(B)/final.def &: $(B)/eco_notch.key
+	$(call stage,eco_notch,BASE_DB=build/pkd/final.odb $(OPENROAD) eco/notch.tcl)
+	$(call stage,eco_route,$(OPENROAD) eco/route.tcl)
+	$(call stage,eco_splice,$(PYTHON) eco/splice.py $(B)/eco_patched.def $(B)/eco_routed.def $(B)/eco_touched.txt $(B)/final.def)
+	$(call stage,eco_finish,$(OPENROAD) eco/finish.tcl)
+endif
+
+eco1_final: final
+	$(MAKE) --no-print-directory REVISION=eco1 build/pkd_eco1/final.odb build/pkd_eco1/final.gds
+
+eco1_views: eco1_final
+	$(MAKE) --no-print-directory REVISION=eco1 views
+
+eco1_signoff: eco1_final eco1_synth
+	$(MAKE) --no-print-directory REVISION=eco1 signoff_pkd
+
+# bench and coverage of the patched RTL, judged by sign-off
+eco1_function: eco1_rtl
+	$(SIGNOFF) run signoff/pkd_eco1.toml --only lock,design,bench --out build/signoff_function_eco1
