@@ -33,16 +33,15 @@ eco1_synth: eco1_rtl
 
 # the ECO on release 1.3's routed database
 ifeq ($(REVISION),eco1)
-ECO1_SCRIPTS := eco/notch.tcl eco/route.tcl eco/splice.py eco/finish.tcl
+ECO1_SCRIPTS := eco/run.sh eco/notch.tcl eco/route.py eco/splice.py eco/finish.tcl eco/check.tcl eco/check.py \
+	eco/nets.py
 
 # The base's last stage key stands for its routed database, whose content it hashes through every stage before.
 $(B)/eco_notch.key: build/pkd/12_eco.key $(ECO1_SCRIPTS) $(OPENROAD_SCRIPTS) FORCE
 	$(call key,$(filter-out FORCE,$^),threads=$(THREADS))
 $(B)/final.odb $(B)/final.def &: $(B)/eco_notch.key
-	$(call stage,eco_notch,BASE_DB=build/pkd/final.odb $(OPENROAD) eco/notch.tcl)
-	$(call stage,eco_route,$(OPENROAD) eco/route.tcl)
-	$(call stage,eco_splice,$(PYTHON) eco/splice.py $(B)/eco_patched.def $(B)/eco_routed.def $(B)/eco_touched.txt $(B)/final.def)
-	$(call stage,eco_finish,$(OPENROAD) eco/finish.tcl)
+	$(call stage,eco,BASE_DB=build/pkd/final.odb OPENROAD="$(OPENROAD)" PYTHON=$(PYTHON) eco/run.sh)
+	$(call stage,eco_nets,$(OPENROAD) -python eco/nets.py build/pkd/final.odb $(B)/final.odb $(B))
 endif
 
 eco1_final: final
