@@ -7,9 +7,12 @@ case, its severity, the fix that the specification now carries, and the test or 
 a second reading of the plan, which changed the chain's frame field, the reset of the handshake outputs and the tie rule
 at the Doppler wrap. R18 to R23 come from reading the first passing sign-off runs of both levels, where a figure passed
 only because the ECO round patched it or because the interface left a cycle open. R24 comes from the test top's
-first run on the views of that closure.
+first run on the views of that closure. E1 to E6 come from the review of the plan of the metal revision ``pkd_eco1``
+(the static-target notch), and E7 to E10 from a second reading, by a reviewer with no part in the change, of the RTL
+patch ``eco/notch.patch``, the ECO plan and the first ECO script on the routed database.
 
-Bench runs are named by their ``+test`` value in ``designs/pkd.json``.
+Bench runs are named by their ``+test`` value in ``designs/pkd.json``, or in ``designs/pkd_eco1.json`` for the
+revision.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +171,70 @@ Bench runs are named by their ``+test`` value in ``designs/pkd.json``.
      - Stitching ends no chain on a flop whose Q drives more than four loads: the last flop of the chain's order that
        drives four or fewer moves to its end, as a synchronizer flop does under R10.
      - ``runs/scan_tail.rst``, the test top's output budgets
+   * - E1
+     - A thirteenth bench run for the notch fails sign-off's ``design`` check, which allows twelve, so gatesim,
+       coverage and mutants never run on the revision.
+     - high
+     - The revision keeps twelve runs. The ``notch`` run takes ``doppler_wrap``'s place and opens with that case's
+       whole sequence, notch clear, which the model writes and the bench checks as the locked run does.
+     - ``design`` and ``bench`` of ``pkd_eco1`` (twelve runs, 0.57 s in all), ``runs/release_1.4.rst``
+   * - E2
+     - The tree's leaves hold up to eight sinks, and sign-off holds every net, clocks included, to a fanout of 8, so
+       a notch register joined to a full leaf, reset, scan enable or header-apply branch fails ``electrical``.
+     - high
+     - The register joins a free-running leaf with seven sinks or fewer and takes its enable through its cluster's
+       mux. ``eco/notch.tcl`` stops on a joined net with more than seven loads.
+     - ``electrical`` of ``pkd_eco1``, loads before and after in ``runs/release_1.4.rst``
+   * - E3
+     - One chain grows by the notch register, so a release 1.3 shift pattern leaves that chain's ``scan_out`` one
+       edge late, and "exactly as release 1.3" cannot hold in shift.
+     - medium
+     - The claim is limited to ``func`` with the notch clear. The integration notes give each revision's chain lengths
+       and say that the revision needs its own patterns.
+     - ``make REVISION=eco1 scan_shift`` (chain 2 at 879 flops)
+   * - E4
+     - A case file kept only in a patched copy cannot be opened, because the locked bench opens its case from
+       ``tests/cases/`` at the project's root.
+     - medium
+     - ``notch.case`` is committed in ``tests/cases/``, where release 1.3 never reads it, and only the RTL goes through
+       ``eco/``.
+     - bench ``notch`` on RTL and gates (``bench`` and ``gatesim`` of ``pkd_eco1``)
+   * - E5
+     - Widening the frozen layers for a long notch net would relax the revision's target, and Metal3, the only
+       horizontal signal layer below Metal5, is about 58% used.
+     - medium
+     - The drop point and the clusters are chosen from the layout to keep the new nets short, and no net may change on
+       Via4 or above. A net that three attempts cannot route there would go to the pending list with the layers kept.
+     - ``frozen`` of ``pkd_eco1`` with Via4, Metal5, TopVia1 and TopMetal1 in its layers
+   * - E6
+     - The test top's builds on the two revisions' views would overwrite each other, since its database paths are
+       fixed and its stage keys hash pkd's views.
+     - low
+     - The test top on the revision is a level of its own, ``pkd_pair_eco1``, built in ``build/pkd_pair_eco1``.
+     - both test tops signed off in one ``make signoff``
+   * - E7
+     - Two nets of the first ECO plan run on Metal5: the bin-0 test's output (about 300 um) and the peak test's fail
+       net behind its buffer (about 500 um). Routing them again on Metal1 to Metal4 deletes Via4 and Metal5 shapes.
+     - high
+     - The drop gate goes in ahead of the fail net's buffer, on the short Metal3 net from the gate that makes the
+       fail, so the Metal5 trunk stays. A net that only gains a pin keeps its wires, and one that reaches Metal5 gets a
+       branch on Metal2 to Metal4 to its nearest lower segment.
+     - ``frozen`` of ``pkd_eco1``, ``build/pkd_eco1/eco_nets.rpt``
+   * - E8
+     - Every spare cell is dont-touch, so the first ECO script could join none of their pins (ODB-0369).
+     - high
+     - The change clears dont-touch on the spares that it joins and sets it again afterwards.
+     - ``make eco1_final``
+   * - E9
+     - The first ECO script read wire shapes through a method that this OpenROAD does not offer in Tcl, so every layer
+       test of a joined net failed on a routed database.
+     - high
+     - The wires are read in the Python session of ``eco/route.py`` and ``eco/nets.py``, which walk them by path.
+     - ``make eco1_final``
+   * - E10
+     - The interface named header bit 5 reserved and gave no notch register, so the ``notch`` run had no specification
+       to be checked against, and no document gave the revision's chain lengths.
+     - medium
+     - *Bharani-PKD interface* gives each revision's meaning of bit 5 (Revisions), the notch register and its reset,
+       and the integration notes give each revision's chain lengths.
+     - bench ``notch``, ``doc/integration.rst`` (ECOs)

@@ -484,7 +484,10 @@ capture ``test_mode`` bypasses the reset synchronizer (*Reset* above), and ``rst
      - ``u_map_writer.gen_bank[4].u_write_buffer.gen_entry[2].data[2]$_DFF_P_``
      - ``u_bank4.read_data[0]$_DFF_P_``
 
-A full load of the longest chain takes 878 shift cycles, 17.56 us at 50 MHz. The chains were traced in the routed
+In the metal revision ``pkd_eco1`` chain 2 holds 879 flops: its notch register (``spare_3_3_flop``) sits between
+``u_coord_ingress.gen_point[31].range_point[3]`` and ``u_coord_ingress.cfg_tile[3]``, and every other chain and every
+chain's first and last flop are as above. So ``pkd_eco1`` needs test patterns of its own, and release 1.3's do not fit
+it. A full load of the longest chain takes 878 shift cycles in release 1.3, 17.56 us at 50 MHz, and 879 in ``pkd_eco1``. The chains were traced in the routed
 database from each ``scan_out[i]`` back through the ``SCD`` pins and buffers to ``scan_in[i]``. No chain ends on a
 reset synchronizer flop or on a flop whose output drives more than four loads, so each ``scan_out[i]`` is taken
 from a short net of its own by one buffer.
@@ -522,28 +525,45 @@ ECOs
 ----
 
 A metal-only ECO keeps every cell where it is and changes only the metal and via layers. To use a spare gate, its
-inputs are taken off the tie net and joined to the fix's nets, and its output is routed to its load.
+inputs are taken off the tie net and joined to the fix's nets, and its output is routed to its load. The spares are
+dont-touch, which also stops the database from changing their pins, so the ECO clears the flag on the spares that it
+joins and sets it again afterwards. ``pkd_eco1`` was made this way (``runs/release_1.4.rst``), and its scripts in
+``eco/`` serve as the pattern for the next change.
 
 A spare flop is brought into use in these steps:
 
-1. Take the flop of the cluster nearest the fix, ``spare_3_2_flop`` say, and cut its ``CLK`` from the tie-low net.
+1. Take the flop of the cluster nearest the fix, and cut its ``CLK`` from the tie-low net.
 2. Join ``CLK`` to a leaf net of the clock that the fix's other registers use. That is the output net of a leaf
    buffer (``clkbuf_leaf_*``) for a free-running register, or a net below the clock gate of the registers whose enable
-   the new flop shares. A leaf net carries at most eight sinks, the kit's fanout limit, so choose one with a free
-   place. The flop is then one more sink of that leaf, about 3 fF and its wire, and the leaf's arrival moves by a few
-   picoseconds. The rest of the tree is left alone and nothing is balanced again.
-3. Route ``D`` from the fix's logic and ``Q`` to its loads. Where the fix needs the reset, cut ``RESET_B`` from the
-   tie-high net and join it to the nearest branch of the reset net.
+   the new flop shares. Sign-off holds every net, clocks included, to a fanout of 8, so every net that the ECO joins,
+   the leaf, the reset branch and the scan enable among them, must have seven loads or fewer before the change. The
+   flop is then one more sink of that leaf, and the leaf's arrival moves by a few picoseconds (12 ps at slow on
+   ``clknet_leaf_7_clk_regs`` in ``pkd_eco1``). The rest of the tree is left alone and nothing is balanced again.
+3. Route ``D`` from the fix's logic and ``Q`` to its loads. An enable flop takes its enable through its cluster's
+   ``sg13g2_mux2_2``. Where the fix needs the reset, cut ``RESET_B`` from the tie-high net and join it to a reset
+   branch with room, that of a register of the same function where it has one.
 4. Leave ``SCD`` and ``SCE`` tied low if the flop may stay out of scan. It then works as a plain flop, and the test
-   patterns see its output as an uncontrolled value. To put it on a chain, cut the chain where it passes the
-   cluster, between a flop's ``Q`` and the next flop's ``SCD``, route the first to the spare's ``SCD`` and the
-   spare's ``Q`` to the second, and join ``SCE`` to ``scan_en``. That chain grows by one flop, so ``make scan_shift``
-   must run on the new netlist and the test patterns must be made again.
+   patterns see its output as an uncontrolled value. To put it on a chain, take a flop beside the cluster, move the
+   net on its ``SCD`` to the spare's ``SCD``, join that flop's ``SCD`` to the spare's ``Q``, and join ``SCE`` to a scan
+   enable branch with room. That chain grows by one flop, so ``make scan_shift`` must run on the new netlist and the
+   test patterns must be made again.
 5. Time the fix in both modes. A hold miss at the new flop can be mended with the cluster's ``sg13g2_buf_4`` in its
    ``D`` path, still in metal.
 
-The ECO is signed off with a ``[frozen]`` table that keeps ``base_layers``, with ``except = ["spare*"]`` for the
-spares whose pins change, and the flop that joins the tree is listed as an added sink of ``clock_tree``.
+The wires need more care than the cells, because the router moves neighbours and clock trunks when it mends a short,
+and a signal net of ``pkd`` can run on Metal5 for hundreds of micrometres. ``eco/route.py`` therefore routes only the
+changed nets, in a session in which every other net is special and its wires are fixed shapes. A net that loses a pin
+is routed again in full, so it must lie on the layers that the ECO may change. A net that only gains a pin keeps its
+wires when it reaches higher, and the new pin gets a branch to its nearest Metal2 or Metal3 segment. A neighbour whose
+Metal2 wire crosses a joined pin is routed again as well. The router judges spacing to the fixed shapes more loosely
+than to routed wires, so the areas round the changed nets are checked afterwards with its checker on the spliced
+database, against the same areas of the base, and a neighbour found too close is routed again in a next attempt. Cut a
+net ahead of the buffer that drives a long trunk rather than at its far loads, so that the trunk keeps its wires.
+
+The ECO is signed off with a ``[frozen]`` table that keeps ``base_layers``, ``clock_tree`` and the pins, and names in
+``layers`` the layers that must not change (for ``pkd_eco1`` Via4, Metal5, TopVia1 and TopMetal1). Its ``except``
+names only what a kept item would otherwise report: the flop that joins the tree, as an added sink of
+``clock_tree``. A spare whose pins alone change needs no entry, and a name that matches no change fails.
 
 Hand-off views
 --------------

@@ -38,7 +38,7 @@ scan_shift_fault: $(SCAN_NETLIST)
 	@grep -q "^chain 2: FAIL" $(CHECKS_DIR)/scan_fault/check.log || { echo "chain 2 shifted cleanly"; exit 1; }
 	@echo "scan_shift fails on the spoiled netlist, as it should"
 
-four_state:
+four_state: $(if $(REVISION),eco1_rtl)
 	$(PYTHON) scripts/four_state.py --design $(DESIGN_JSON) --work $(CHECKS_DIR)/four_state
 
 # The same run with the reset of chain_out_last taken out of a copy of the RTL must fail.

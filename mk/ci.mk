@@ -35,26 +35,9 @@ check_port_resets_fault: $(B)/5_place.odb
 # the flow through placement with its checks and the early runs of both levels.
 ci: model_test cases-check lint list_unit interp_unit function pair_function eco1_function eco1_mutants flow_ci check_port_resets check_port_resets_fault scan_shift scan_shift_fault four_state four_state_fault pair_early
 
-# Every level from its sources to GDS, sign-off of both levels, the project's own checks, and the checksums of the
-# stage files and the host record for the run record. It takes hours and runs outside CI. Each part runs even when
-# an earlier one fails, and the target fails if any did.
-#
-# The revision pkd_eco1 follows, on release 1.3's routed database. Its placement and tree are release 1.3's, which
-# sign-off's frozen check holds, so the floorplan, tree and port reset checks are not run on it again.
-ECO1_SIGNOFF_TARGETS := eco1_synth signoff_pkd scan_shift four_state views check_lef_antenna eco1_mutants \
-	pair_signoff pair_flat pair_models
-
+# Every level from its sources to GDS, sign-off of all four levels, the project's own checks, and the checksums of
+# the stage files and the host record for the run record. It takes hours and runs outside CI. After pkd's views,
+# release 1.3 and the revision pkd_eco1 go on side by side (scripts/signoff_all.sh).
 .PHONY: signoff
 signoff:
-	@status=0; \
-	for target in signoff_pkd check_floorplan check_clock_tree check_port_resets scan_shift four_state \
-	              views check_lef_antenna pair_signoff pair_flat pair_models; do \
-	    echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; status=1; }; \
-	done; \
-	for target in $(ECO1_SIGNOFF_TARGETS); do \
-	    echo "== eco1 $$target"; $(MAKE) --no-print-directory REVISION=eco1 $$target || { echo "FAILED: eco1 $$target"; status=1; }; \
-	done; \
-	for target in checksums host_record; do \
-	    echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; status=1; }; \
-	done; \
-	exit $$status
+	MAKE="$(MAKE)" RECORD="$(RECORD)" scripts/signoff_all.sh

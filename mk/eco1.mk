@@ -44,7 +44,15 @@ $(B)/final.odb $(B)/final.def &: $(B)/eco_notch.key
 	$(call stage,eco_nets,$(OPENROAD) -python eco/nets.py build/pkd/final.odb $(B)/final.odb $(B))
 endif
 
-eco1_final: final
+# The ECO starts from release 1.3's routed database, so pkd's stage files and views must equal the list of the
+# release 1.3 run in runs/checksums.txt.
+.PHONY: eco1_base_check
+eco1_base_check:
+	@mkdir -p build/checks_eco1
+	$(PYTHON) scripts/checksums.py --partial --list build/checks_eco1/base_checksums.txt
+	$(PYTHON) scripts/checksums.py --list build/checks_eco1/base_checksums.txt --compare runs/checksums.txt --level pkd
+
+eco1_final: eco1_base_check
 	$(MAKE) --no-print-directory REVISION=eco1 build/pkd_eco1/final.odb build/pkd_eco1/final.gds
 
 eco1_views: eco1_final
@@ -56,3 +64,28 @@ eco1_signoff: eco1_final eco1_synth
 # bench and coverage of the patched RTL, judged by sign-off
 eco1_function: eco1_rtl
 	$(SIGNOFF) run signoff/pkd_eco1.toml --only lock,design,bench --out build/signoff_function_eco1
+
+# the routed picture with the ECO's nets and spares marked, from the revision's database as it stands
+.PHONY: eco1_image eco1_slack
+eco1_image:
+	$(OPENROAD) -python eco/picture.py build/pkd_eco1 runs/pkd_eco1_routed.png > build/pkd_eco1/picture.log 2>&1 \
+		|| { tail -5 build/pkd_eco1/picture.log; exit 1; }
+	$(PYTHON) flow/png_levels.py runs/pkd_eco1_routed.png
+
+# Slack by group before and after the ECO, on each database's own extraction, in both modes
+ECO1_SLACK := $(foreach revision,pkd pkd_eco1,$(foreach mode,func shift,build/pkd_eco1/slack/$(revision)_$(mode).tsv))
+eco1_slack: $(ECO1_SLACK)
+	$(PYTHON) eco/slack_table.py build/pkd_eco1/slack
+
+build/pkd_eco1/slack/nets.txt: build/pkd_eco1/final.odb
+	@mkdir -p $(@D)
+	cat build/pkd_eco1/eco_rerouted.txt > $@
+	cut -d' ' -f2 build/pkd_eco1/eco_branches.txt >> $@
+
+build/pkd_eco1/slack/pkd_%.tsv: build/pkd_eco1/slack/nets.txt scripts/eco_slack.tcl
+	DB=build/pkd/final.odb SPEF=build/pkd/12_eco MODE=$* NETS=$< LEAF=$$(grep -o 'clknet_leaf_[0-9]*_clk_regs' build/pkd_eco1/eco_notch_edits.rpt | head -1) \
+		OUT=$@ $(OPENROAD) scripts/eco_slack.tcl > $(@:.tsv=.log) 2>&1 || { tail -5 $(@:.tsv=.log); exit 1; }
+
+build/pkd_eco1/slack/pkd_eco1_%.tsv: build/pkd_eco1/slack/nets.txt scripts/eco_slack.tcl
+	DB=build/pkd_eco1/final.odb SPEF=build/pkd_eco1/final MODE=$* NETS=$< LEAF=$$(grep -o 'clknet_leaf_[0-9]*_clk_regs' build/pkd_eco1/eco_notch_edits.rpt | head -1) \
+		OUT=$@ $(OPENROAD) scripts/eco_slack.tcl > $(@:.tsv=.log) 2>&1 || { tail -5 $(@:.tsv=.log); exit 1; }

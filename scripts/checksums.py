@@ -8,7 +8,7 @@ import struct
 import sys
 from pathlib import Path
 
-LEVELS = ("pkd", "pkd_pair")
+LEVELS = ("pkd", "pkd_pair", "pkd_eco1", "pkd_pair_eco1")
 SUMMED = {"odb", "def", "v", "spef", "gds"}
 VIEW_KINDS = {"v", "lef", "lib", "spef", "sdc", "gds"}
 KIND_ORDER = ("odb", "def", "v", "lef", "lib", "spef", "sdc", "gds")
@@ -70,7 +70,7 @@ def place(relative):
 
     if name == "synth.v":
         return (level_rank, 0, KIND_ORDER.index("v"), 0, name), f"{level} synth"
-    if name in ("final.odb", "final.gds"):
+    if name in ("final.odb", "final.def", "final.gds"):
         kind = name.split(".")[1]
         return (level_rank, 999, KIND_ORDER.index(kind), 0, name), f"{level} final"
     match = STAGE_FILE.fullmatch(name)
@@ -195,6 +195,11 @@ def read_list(path):
 def compare(args):
     ours = read_list(args.list)
     theirs = read_list(args.compare)
+    if args.level:
+        ours = {name: value for name, value in ours.items() if name.split("/")[0] == args.level}
+        theirs = {name: value for name, value in theirs.items() if name.split("/")[0] == args.level}
+        if not ours or not theirs:
+            raise Failure(f"no file of {args.level} in one of the lists")
     differing = {}
     for relative in sorted(set(ours) | set(theirs), key=lambda name: place(name)[0]):
         stage = place(relative)[1]
@@ -229,6 +234,7 @@ def main():
                         help="list to write, or to compare with OTHER")
     parser.add_argument("--partial", action="store_true", help="list what exists even when stage files are missing")
     parser.add_argument("--compare", type=Path, metavar="OTHER")
+    parser.add_argument("--level", choices=LEVELS, help="compare the files of this level alone")
     args = parser.parse_args()
     try:
         return compare(args) if args.compare else write_list(args)

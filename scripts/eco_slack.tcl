@@ -18,12 +18,13 @@ foreach corner $corners {
 }
 set block [ord::get_db_block]
 
+# Recovery and removal paths form groups of their own, so the worst over every group is taken.
 proc worst {kind corner args} {
-    set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 {*}$args]
+    set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack {*}$args]
     if {![llength $paths]} {
-        return ""
+        return "-"
     }
-    return [format "%.3f" [get_property [lindex $paths 0] slack]]
+    return [format "%.3f" [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]]
 }
 
 set out [open $::env(OUT) w]
@@ -31,7 +32,7 @@ proc row {group args} {
     foreach corner $::corners {
         set setup [worst max $corner {*}$args]
         set hold [worst min $corner {*}$args]
-        if {$setup eq "" && $hold eq ""} {
+        if {$setup eq "-" && $hold eq "-"} {
             error "no path for $group"
         }
         puts $::out [join [list $group $corner $setup $hold] \t]
@@ -52,25 +53,30 @@ if {$::env(MODE) eq "func"} {
 # paths through each net that the ECO touched, where it exists in this database
 set in [open $::env(NETS)]
 foreach name [split [string trim [read $in]] \n] {
-    if {[$block findNet $name] eq "NULL" || [string match spare_*_* $name] && [string match *0 $name]} continue
     set net [get_nets -quiet $name]
-    if {![llength $net]} continue
+    if {[$block findNet $name] eq "NULL" || ![llength $net] || [string match spare_* $name]
+        || [string match clknet_* $name]} {
+        foreach corner $corners {
+            puts $out [join [list "through $name" $corner - -] \t]
+        }
+        continue
+    }
     if {[catch {row "through $name" -through $net}]} {
-        puts $out [join [list "through $name" - - -] \t]
+        foreach corner $corners {
+            puts $out [join [list "through $name" $corner - -] \t]
+        }
     }
 }
 close $in
 
-# clock arrival at the joined leaf's sinks
+# clock arrival at the joined leaf's sinks, the latest of the corners loaded (slow)
 set leaf [$block findNet $::env(LEAF)]
-foreach corner $corners {
-    set arrivals {}
-    foreach iterm [$leaf getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        lappend arrivals [get_property -object_type pin $pin arrival_max_rise]
-    }
-    set arrivals [lsort -real [lmap value $arrivals {expr {$value eq "" ? [continue] : $value}}]]
-    puts $out [join [list "leaf $::env(LEAF) sinks [llength $arrivals]" $corner [lindex $arrivals 0] [lindex $arrivals end]] \t]
+set arrivals {}
+foreach iterm [$leaf getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lappend arrivals [format "%.3f" [get_property -object_type pin $pin arrival_max_rise]]
 }
+set arrivals [lsort -real $arrivals]
+puts $out [join [list "leaf $::env(LEAF), [llength $arrivals] sinks" slow [lindex $arrivals 0] [lindex $arrivals end]] \t]
 close $out

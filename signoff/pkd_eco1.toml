@@ -103,68 +103,46 @@ built = "$views/pkd_*.lib"
 committed = "views_eco1/pkd_*.sdc"
 built = "$views/pkd_*.sdc"
 
-# The project's own checks, each on a copy of the build with its fault planted. A command that reads a database
-# names it with make -o, so that make takes the spoiled files as they stand and starts no flow stage. The test
-# top's stage keys hash pkd's views, so without it the spoiled model would restart the test top's flow.
+# The project's own checks that the revision runs, each on a copy of the build with its fault planted. The
+# floorplan, clock tree and port reset checks read release 1.3's placed and tree databases, which the revision keeps
+# as they are (frozen), so their faults stay with pkd. A command that reads a database names it with make -o, so
+# that make takes the spoiled files as they stand and starts no flow stage.
 [[fault]]
 name = "models_wrong_corner"
 build = "cp $views/pkd_fast.lib $views/pkd_slow.lib"
-command = "make -o build/pkd_pair/final.odb pair_models PKD_VIEWS=$views"
+command = "make -o build/pkd_pair_eco1/final.odb REVISION=eco1 pair_models PKD_VIEWS=$views"
 says = "FAIL  models slow"
 needs = ["$views/pkd.v", "$views/pkd_*.spef"]
-release = true
-
-# The tree check writes its verdicts to the stage log, so they are printed from there.
-[[fault]]
-name = "clock_tree_delay"
-build = "openroad -no_init -exit tests/faults/clock_delay.tcl"
-command = "rm -f build/pkd/7_cts.rpt && make -o build/pkd/7_cts.odb check_clock_tree THREADS=1 || { grep FAIL build/pkd/7_cts_check.log; exit 1; }"
-says = "FAIL  insertion"
-needs = ["build/pkd/7_cts.odb"]
-release = true
-
-[[fault]]
-name = "floorplan_sram_mirrored"
-build = "openroad -no_init -exit tests/faults/sram_mirrored.tcl"
-command = "make -o build/pkd/5_place.odb check_floorplan"
-says = "FAIL  macros/bank0"
-needs = ["build/pkd/5_place.odb", "build/pkd/2_floorplan.odb"]
-release = true
-
-[[fault]]
-name = "floorplan_scan_cut"
-build = "openroad -no_init -exit tests/faults/scan_link_cut.tcl"
-command = "make -o build/pkd/5_place.odb check_floorplan"
-says = "FAIL  scan/all"
-needs = ["build/pkd/5_place.odb", "build/pkd/2_floorplan.odb"]
-release = true
-
-[[fault]]
-name = "port_reset_on_tree"
-build = "openroad -no_init -exit tests/faults/port_reset.tcl"
-command = "make -o build/pkd/5_place.odb check_port_resets"
-says = "FAIL  chain_in_ready"
-needs = ["build/pkd/5_place.odb"]
 release = true
 
 # scripts/scan_shift.tcl writes the spoiled netlist where scan_shift reads it.
 [[fault]]
 name = "scan_chain_cut"
-build = "DAMAGE=1 openroad -no_init -exit scripts/scan_shift.tcl"
-command = "make -o build/pkd/5_place.odb scan_shift"
+build = "DAMAGE=1 PLACED=build/pkd_eco1/final.odb NETLIST=build/checks_eco1/scan/pkd_place.v openroad -no_init -exit scripts/scan_shift.tcl"
+command = "make -o build/pkd_eco1/final.odb REVISION=eco1 scan_shift"
 says = "FAIL  chain 2 is cut"
-needs = ["build/pkd/5_place.odb"]
+needs = ["build/pkd_eco1/final.odb"]
 release = true
 
+# The fault of the ECO itself: the notch register keeps its clock on the tie net.
+[[fault]]
+name = "notch_clock_tied"
+build = "openroad -no_init -exit tests/faults/notch_clock_tied.tcl && rm -f build/checks_eco1/scan/pkd_place.v"
+command = "make -o build/pkd_eco1/final.odb REVISION=eco1 scan_shift"
+says = "chain 2: FAIL"
+needs = ["build/pkd_eco1/final.odb"]
+release = true
+
+# The patch goes into the frozen RTL, from which make eco1_rtl copies and patches the revision's.
 [[fault]]
 patch = "tests/faults/four_state_reset.patch"
-command = "make four_state"
+command = "make REVISION=eco1 four_state"
 says = "FOUR_STATE FAIL"
 release = true
 
 [[fault]]
 name = "lef_antenna_stripped"
 build = "sed -i '/^  PIN chain_in_valid$/,/^  END chain_in_valid$/{/ANTENNA/d}' $views/pkd.lef"
-command = "make -o $views/pkd.lef check_lef_antenna V=$views"
+command = "make -o $views/pkd.lef REVISION=eco1 check_lef_antenna V=$views"
 says = "FAIL  chain_in_valid"
 release = true

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# make signoff: every level from its sources to GDS, sign-off of all four levels and the project's checks
+#
+# pkd (release 1.3) is built to its views first. Then two chains run side by side, each target after the one
+# before it: release 1.3 with its test top, and the revision pkd_eco1 with its own test top on its views. Each
+# target runs even when an earlier one fails, and the script fails if any did. Every chain logs to
+# build/signoff_CHAIN.log.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+make=${MAKE:-make}
+record=${RECORD:-}
+base_targets="signoff_pkd check_floorplan check_clock_tree check_port_resets scan_shift four_state check_lef_antenna
+pair_signoff pair_flat pair_models"
+eco1_targets="eco1_synth eco1_final views check_lef_antenna signoff_pkd scan_shift four_state eco1_mutants eco1_slack pair_signoff
+pair_flat pair_models"
+
+chain() {
+    local name=$1 revision=$2
+    shift 2
+    local status=0
+    for target in "$@"; do
+        echo "== $name $target ($(date -u +%H:%M))"
+        $make --no-print-directory REVISION="$revision" RECORD="$record" "$target" || { echo "FAILED: $name $target"; status=1; }
+    done
+    return $status
+}
+
+status=0
+echo "== pkd views ($(date -u +%H:%M))"
+$make --no-print-directory views || { echo "FAILED: pkd views"; status=1; }
+mkdir -p build
+# shellcheck disable=SC2086
+chain pkd "" $base_targets > build/signoff_pkd.log 2>&1 &
+base=$!
+# shellcheck disable=SC2086
+chain pkd_eco1 eco1 $eco1_targets > build/signoff_pkd_eco1.log 2>&1 &
+eco1=$!
+wait $base || status=1
+wait $eco1 || status=1
+grep -hE "^(==|FAILED|SIGNOFF|PASS|FAIL|SCAN|scan_shift|four_state|check_lef_antenna|ECO1_MUTANTS|ECO1_SLACK)" \
+    build/signoff_pkd.log build/signoff_pkd_eco1.log
+
+echo "== checksums and host record"
+$make --no-print-directory checksums || { echo "FAILED: checksums"; status=1; }
+$make --no-print-directory host_record || { echo "FAILED: host_record"; status=1; }
+exit $status
