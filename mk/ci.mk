@@ -40,4 +40,4 @@ ci: model_test cases-check lint list_unit interp_unit function pair_function eco
 # release 1.3 and the revision pkd_eco1 go on side by side (scripts/signoff_all.sh).
 .PHONY: signoff
 signoff:
-	MAKE="$(MAKE)" RECORD="$(RECORD)" scripts/signoff_all.sh
+	MAKE="$(MAKE)" RECORD="$(RECORD)" RELEASE="$(RELEASE)" scripts/signoff_all.sh

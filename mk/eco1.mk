@@ -6,6 +6,8 @@
 # with REVISION=eco1, which the eco1_* targets here pass on.
 
 E := build/pkd_eco1
+ECO1_DATABASE_SOURCES := eco/notch.patch eco/run.sh eco/notch.tcl eco/route.py eco/splice.py eco/finish.tcl \
+	eco/check.tcl eco/check.py
 PKD_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/pkd.json"))["files"]))')
 ECO1_RTL := $(addprefix $(E)/,$(PKD_RTL))
 

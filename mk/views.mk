@@ -11,7 +11,8 @@ views: $(VIEWS)
 
 # The headers name the last commit that changed the database's sources, not HEAD, so that committing the
 # views leaves their headers and sign-off's comparison with a fresh build as they are.
-VIEWS_COMMIT = $(shell git log -1 --format=%h -- $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) flow $(if $(REVISION),eco))
+# For the revision they are the patch and the scripts that make its database (ECO1_DATABASE_SOURCES, mk/eco1.mk).
+VIEWS_COMMIT = $(shell git log -1 --format=%h -- $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) flow $(if $(REVISION),$(ECO1_DATABASE_SOURCES)))
 
 # timing models and parasitics, one corner a session
 $(V)/pkd_%.lib $(V)/pkd_%.spef: $(B)/final.odb flow/views.tcl $(OPENROAD_SCRIPTS)

@@ -4,11 +4,13 @@
 # pkd (release 1.3) is built to its views first. Then two chains run side by side, each target after the one
 # before it: release 1.3 with its test top, and the revision pkd_eco1 with its own test top on its views. Each
 # target runs even when an earlier one fails, and the script fails if any did. Every chain logs to
-# build/signoff_CHAIN.log.
+# build/signoff_CHAIN.log. With RELEASE=1 each chain ends with sign-off's release runs of its two levels, on the
+# figures that RECORD=1 has just written.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 make=${MAKE:-make}
 record=${RECORD:-}
+release=${RELEASE:-}
 base_targets="signoff_pkd check_floorplan check_clock_tree check_port_resets scan_shift four_state check_lef_antenna
 pair_signoff pair_flat pair_models"
 eco1_targets="eco1_synth eco1_final views check_lef_antenna signoff_pkd scan_shift four_state eco1_mutants eco1_slack pair_signoff
@@ -25,15 +27,26 @@ chain() {
     return $status
 }
 
+release_runs() {
+    local status=0
+    [ -n "$release" ] || return 0
+    for name in "$@"; do
+        echo "== $name release ($(date -u +%H:%M))"
+        signoff run "signoff/$name.toml" --release --out "build/signoff_release_$name" || { echo "FAILED: $name release"; status=1; }
+    done
+    return $status
+}
+
 status=0
 echo "== pkd views ($(date -u +%H:%M))"
 $make --no-print-directory views || { echo "FAILED: pkd views"; status=1; }
 mkdir -p build
 # shellcheck disable=SC2086
-chain pkd "" $base_targets > build/signoff_pkd.log 2>&1 &
+{ chain pkd "" $base_targets; first=$?; release_runs pkd pkd_pair && exit $first; } > build/signoff_pkd.log 2>&1 &
 base=$!
 # shellcheck disable=SC2086
-chain pkd_eco1 eco1 $eco1_targets > build/signoff_pkd_eco1.log 2>&1 &
+{ chain pkd_eco1 eco1 $eco1_targets; first=$?; release_runs pkd_eco1 pkd_pair_eco1 && exit $first; } \
+    > build/signoff_pkd_eco1.log 2>&1 &
 eco1=$!
 wait $base || status=1
 wait $eco1 || status=1
