@@ -14,6 +14,13 @@ commit 067c8fc, which ties the spare flops off and sizes the clock tree's leaves
 integration_figures`` gathers the figures from the last whole run into ``runs/integration_figures.rst``, and where
 that file names a later run than this note, its figures hold.
 
+Two revisions of ``pkd`` can be placed: release 1.3 and ``pkd_eco1``, which is release 1.3 changed in metal alone to
+add the static-target notch (*Bharani-PKD interface*, Revisions). They share the cells and their places, the outline,
+the pins, the power grid and the abstract, pin for pin, so everything in this note holds for both unless it names one.
+The chip picks one revision for all four copies. Its views are in ``views_eco1/``, and it differs at the chip only in
+its timing models, by picoseconds (*Hand-off views*), and in scan chain 2, which is one flop longer (*Test*). Its
+figures come from the release 1.4 run (``runs/release_1.4.rst``).
+
 Placement and the chain
 -----------------------
 
@@ -487,7 +494,8 @@ capture ``test_mode`` bypasses the reset synchronizer (*Reset* above), and ``rst
 In the metal revision ``pkd_eco1`` chain 2 holds 879 flops: its notch register (``spare_3_3_flop``) sits between
 ``u_coord_ingress.gen_point[31].range_point[3]`` and ``u_coord_ingress.cfg_tile[3]``, and every other chain and every
 chain's first and last flop are as above. So ``pkd_eco1`` needs test patterns of its own, and release 1.3's do not fit
-it. A full load of the longest chain takes 878 shift cycles in release 1.3, 17.56 us at 50 MHz, and 879 in ``pkd_eco1``. The chains were traced in the routed
+it. A full load of the longest chain takes 878 shift cycles in release 1.3, 17.56 us at 50 MHz, and 879 in ``pkd_eco1``.
+The chains were traced in the routed
 database from each ``scan_out[i]`` back through the ``SCD`` pins and buffers to ``scan_in[i]``. No chain ends on a
 reset synchronizer flop or on a flop whose output drives more than four loads, so each ``scan_out[i]`` is taken
 from a short net of its own by one buffer.
@@ -600,6 +608,11 @@ them equal to the views that it built.
      - the constraints of the routed macro in ``func`` and in shift, with the port delays counted from the clock pin
        of the register nearest the mean arrival
      - a capture mode
+
+``make REVISION=eco1 views`` builds the same views of ``pkd_eco1`` in ``build/pkd_eco1/views``, and the abstract, the
+models and the constraints are committed in ``views_eco1/``. Its abstract equals release 1.3's line for line below its
+header. Its slow model differs from release 1.3's by 8.3 ps at most, in the setup and hold arcs of ``coord_data[5]``,
+whose port register now also drives the notch's enable mux, and by 3.2 ps or less in every other arc.
 
 Each Liberty file is written in an OpenROAD session with only its own corner loaded, because with several corners loaded
 every model takes the slow corner's clock-to-output. The constraints are read without their driving cells, which

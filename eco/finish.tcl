@@ -1,12 +1,38 @@
-# The revision's database from the spliced DEF, its checks and its timing on the flow's extraction
+# The revision's database: the patched database with the changed nets' new wires, its checks and its timing on the
+# flow's extraction
+#
+# The database is not read from the spliced DEF as a whole, since that would reorder its ports and change what
+# write_timing_model makes of the supply pins. Only the changed nets' wires come from eco_wires.def.
 #
 #   BUILD_DIR=build/pkd_eco1 openroad eco/finish.tcl
 source [file join [file dirname [info script]] .. flow common.tcl]
 set ::clock_tree_built 1
 set corners {slow fast}
 read_views $corners
-read_def $build/final.def
+read_db $build/eco_patched.odb
 set block [ord::get_db_block]
+set changed {}
+foreach file {eco_rerouted.txt eco_branches.txt} {
+    set in [open $build/$file]
+    foreach line [split [string trim [read $in]] \n] {
+        set name [string range $line [expr {[string last " " $line] + 1}] end]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "no net $name in the patched database"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend changed $net
+    }
+    close $in
+}
+read_def -floorplan_initialize $build/eco_wires.def
+foreach net $changed {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+        error "[$net getName] has no wires after reading eco_wires.def"
+    }
+}
 read_sdc $sdc_file
 source $kit/setRC.tcl
 
@@ -24,6 +50,7 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 save_stage final
+write_def $build/final.def
 
 # extracted timing
 extract_spef final $corners

@@ -377,4 +377,5 @@ foreach inst [list $flop $enable $kill $drop] {
 close $out
 close $report
 
+write_db $build/eco_patched.odb
 write_def $build/eco_patched.def

@@ -5,7 +5,8 @@
 
 A net routed again in full takes its entry from eco_routed.def. A net that gained pins keeps its own wires and
 takes its branch's wires besides. Every other line of eco_patched.def is copied unchanged, so the held nets keep
-their wires exactly. The result is final.def.
+their wires exactly. The result is final.def, and eco_wires.def holds the changed nets' wires alone, which
+eco/finish.tcl reads into the patched database.
 """
 import re
 import sys
@@ -91,6 +92,20 @@ def main():
 
     with open(f"{build}/final.def", "w") as out:
         out.write("\n".join(head + [line for name in order for line in patched[name]] + tail))
+
+    changed = reroute + [name for _, name in branches]
+    preamble = [line for line in head if line.split()[:1] in (["VERSION"], ["DIVIDERCHAR"], ["BUSBITCHARS"],
+                                                                 ["DESIGN"], ["UNITS"])]
+    with open(f"{build}/eco_wires.def", "w") as out:
+        out.write("\n".join(preamble) + f"\nNETS {len(changed)} ;\n")
+        for name in changed:
+            lines = wiring(patched[name])
+            if lines:
+                lines[0] = lines[0].replace("NEW ", "+ ROUTED ", 1)
+                out.write(f"- {name}\n" + "\n".join(lines) + " ;\n")
+            else:
+                out.write(f"- {name} ;\n")
+        out.write("END NETS\nEND DESIGN\n")
     print(f"final.def: {len(reroute)} nets routed again, {len(branches)} branches added")
 
 

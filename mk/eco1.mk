@@ -72,7 +72,6 @@ eco1_function: eco1_rtl
 eco1_image:
 	$(OPENROAD) -python eco/picture.py build/pkd_eco1 runs/pkd_eco1_routed.png > build/pkd_eco1/picture.log 2>&1 \
 		|| { tail -5 build/pkd_eco1/picture.log; exit 1; }
-	$(PYTHON) flow/png_levels.py runs/pkd_eco1_routed.png
 
 # Slack by group before and after the ECO, on each database's own extraction, in both modes
 ECO1_SLACK := $(foreach revision,pkd pkd_eco1,$(foreach mode,func shift,build/pkd_eco1/slack/$(revision)_$(mode).tsv))
