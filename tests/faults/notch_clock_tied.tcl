@@ -22,6 +22,9 @@ if {$tie eq "NULL"} {
 }
 set clock [$flop findITerm CLK]
 puts "DAMAGE: [$flop getName]/CLK moved from [[$clock getNet] getName] to [$tie getName]"
+# The ECO leaves its spares dont-touch, which also stops a change of their pins.
+$flop setDoNotTouch 0
 $clock disconnect
 $clock connect $tie
+$flop setDoNotTouch 1
 write_db $routed
