@@ -173,6 +173,24 @@ DRC the detailed router's markers.
      - 0
      - 0
      - 872,910
+   * - release 1.4, from an empty build (:doc:`release_1.4`): release 1.3's database again
+     - 94227af (flow 067c8fc), 7579c5f (RTL)
+     - second ECO round, sign-off
+     - +0.181
+     - 0
+     - 0.048
+     - 0
+     - 0
+     - 872,910
+   * - revision ``pkd_eco1``: the notch ECO on release 1.3's routed database (:doc:`release_1.4`)
+     - 94227af (ECO a982603), 7579c5f with ``eco/notch.patch`` (RTL)
+     - metal ECO, sign-off
+     - +0.181
+     - 0
+     - 0.048
+     - 0
+     - 0
+     - 872,910
 
 Runs of pkd_pair
 ----------------
@@ -225,10 +243,23 @@ the record gives.
      - +0.261
      - +0.101
      - 0
+   * - release 1.4, ``pkd_pair`` (:doc:`release_1.4`)
+     - ``pkd`` of release 1.3, rebuilt
+     - ``SIGNOFF PASS``, 29 passed; 30 with ``--release``
+     - +0.261
+     - +0.101
+     - 0
+   * - release 1.4, ``pkd_pair_eco1`` (:doc:`release_1.4`)
+     - ``pkd_eco1``
+     - ``SIGNOFF PASS``, 29 passed; 30 with ``--release``
+     - +0.261
+     - +0.101
+     - 0
 
 RTL freeze is declared at the RTL of commit 7579c5f: the passing sign-off run of ``pkd`` calls for no RTL change. From
 then on an RTL change needs a reason from a report, a review row or a failing test.
 
 ``pkd_placed.png`` is the layout of the last placed run, written by ``make image``; ``pkd_routed.png`` that of the
 passing routed run of release 1.1, written by ``make image_routed``. ``pkd_units.png`` is the routed layout of
-release 1.3 with its units in colour, written by ``make image_units``.
+release 1.3 with its units in colour, written by ``make image_units``, and ``pkd_eco1_routed.png`` the routed
+``pkd_eco1`` with the ECO's nets and spares marked, written by ``make eco1_image``.

@@ -15,6 +15,22 @@ pkd,setup_slack_ns,0.18113
 pkd,synth_cells,41239
 pkd,timed_endpoints,36864
 pkd,wire_length_um,2.54779e+06
+pkd_eco1,bench_cycles,16800
+pkd_eco1,bench_idle_cells_per_cycle,1
+pkd_eco1,bench_latency_cycles,14
+pkd_eco1,bench_loaded_cells_per_cycle,0.939
+pkd_eco1,cell_area_um2,872910
+pkd_eco1,core_area_um2,2.09625e+06
+pkd_eco1,die_area_um2,2.14174e+06
+pkd_eco1,excepted_endpoints,0
+pkd_eco1,exceptions,4
+pkd_eco1,hold_slack_ns,0.048226
+pkd_eco1,period_ns,8.333
+pkd_eco1,power_mw,12.7157
+pkd_eco1,setup_slack_ns,0.181096
+pkd_eco1,synth_cells,41277
+pkd_eco1,timed_endpoints,36870
+pkd_eco1,wire_length_um,2.55014e+06
 pkd_pair,bench_cycles,25020
 pkd_pair,cell_area_um2,4145.9
 pkd_pair,core_area_um2,6.79391e+06
@@ -28,3 +44,16 @@ pkd_pair,setup_slack_ns,0.261361
 pkd_pair,synth_cells,0
 pkd_pair,timed_endpoints,650
 pkd_pair,wire_length_um,84263.6
+pkd_pair_eco1,bench_cycles,25020
+pkd_pair_eco1,cell_area_um2,4145.9
+pkd_pair_eco1,core_area_um2,6.79391e+06
+pkd_pair_eco1,die_area_um2,6.88184e+06
+pkd_pair_eco1,excepted_endpoints,0
+pkd_pair_eco1,exceptions,4
+pkd_pair_eco1,hold_slack_ns,0.100561
+pkd_pair_eco1,period_ns,8.333
+pkd_pair_eco1,power_mw,25.7233
+pkd_pair_eco1,setup_slack_ns,0.26137
+pkd_pair_eco1,synth_cells,0
+pkd_pair_eco1,timed_endpoints,650
+pkd_pair_eco1,wire_length_um,84263.6

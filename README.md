@@ -16,13 +16,17 @@ each SRAM row. The list covers half of the band, and its entries stretch across 
 
 ## Targets and results
 
-The placed figures come from a clean clone of commit 8fef36b (RTL of e8a9ea3) run by `.ci/run`, with timing after
-detailed placement, an ideal clock and placement parasitics. The routed, sign-off and model check figures come from
-the release 1.3 run ([runs/release_1.3.rst](runs/release_1.3.rst)): `make signoff RECORD=1` in a clean clone of the
-release commit ba968a3 whose `build/` started empty, with the flow of commit 067c8fc and the RTL of 7579c5f.
-Sign-off's figures are in `runs/signoff.csv`, committed from that run. Timing is at the slow corner (1.08 V, 125 C) in `func` unless the row says
-otherwise, with scan flops, clock gates, 5% derates and 0.25 ns setup uncertainty in. Cell counts and areas from
-synthesis leave out the 864 spare cells, which the flow adds at placement; the routed cell area includes them.
+There are two revisions of the macro. Release 1.3 is the design of RTL freeze, and `pkd_eco1` is release 1.3 changed
+in metal alone to add the static-target notch on configuration header bit 5 (*Bharani-PKD interface*, Revisions). The
+placed figures come from a clean clone of commit 8fef36b (RTL of e8a9ea3) run by `.ci/run`, with timing after
+detailed placement, an ideal clock and placement parasitics. The routed, sign-off and model check figures of both
+revisions come from the release 1.4 run ([runs/release_1.4.rst](runs/release_1.4.rst)): `make signoff RECORD=1
+RELEASE=1` in a clean clone of the release commit 94227af whose `build/` started empty, which built release 1.3
+with the flow of commit 067c8fc and the RTL of 7579c5f, its database equal file for file to the release 1.3 run's, and
+`pkd_eco1` on it with the ECO of commit a982603. Sign-off's figures are in `runs/signoff.csv`, committed from that run.
+Timing is at the slow corner (1.08 V, 125 C) in `func` unless the row says otherwise, with scan flops, clock gates, 5%
+derates and 0.25 ns setup uncertainty in. Cell counts and areas from synthesis leave out the 864 spare cells, which the
+flow adds at placement; the routed cell area includes them. A row names `pkd_eco1` where its figure differs.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,39 +36,48 @@ synthesis leave out the 864 spare cells, which the flow adds at placement; the r
 | size | about 32,000 cells, K from 24 to 40 | 33,426 logic cells at K = 24, spares left out | [runs/sizing.rst](runs/sizing.rst) |
 | setup after placement | at least -0.42 ns | -0.019 ns | [runs/placement_k24.rst](runs/placement_k24.rst) |
 | starting utilization | 52% of the area left by SRAMs and halos | 51.9% | `make floorplan` |
-| outline | at most 2,141,745 um2 of die (goal), about 1.6 : 1 | 2,141,745 um2 (1,845.60 x 1,160.46 um), core 1.598 : 1 | release 1.3 |
+| outline | at most 2,141,745 um2 of die (goal), about 1.6 : 1 | 2,141,745 um2 (1,845.60 x 1,160.46 um), core 1.598 : 1 | release 1.4 run |
 | spare cells | every register near spares | 864 in 72 clusters, 12,933 um2; every register within 140 um of a cluster; the spare flops tied off | `make check_floorplan` |
-| setup, routed, after the ECO rounds | at least 0 in every mode and corner | +0.181 ns (slow, `func`); +0.053 ns before the ECO rounds | release 1.3 |
-| hold, routed | at least 0 | +0.048 ns (fast); -0.007 ns before the ECO rounds | release 1.3 |
-| clock tree | at most 2.7 ns insertion, 0.6 ns skew | 1.818 ns mean at the registers, 0.528 ns skew with the SRAMs and 0.371 ns without (sign-off); 1.808 ns and 0.497 ns after the tree (`make check_clock_tree`) | release 1.3 |
-| slew, capacitance, fanout | Liberty's and the SDC's | no miss | release 1.3 |
-| static IR drop at the chip's 114 VDD and 94 VSS feed points | at most 2% per rail | VDD 0.812 mV (0.068%), VSS 0.566 mV (0.047%) | release 1.3 |
-| power on the workload at typical (goal) | at most 14.5 mW | 12.71 mW; 14.84 mW in release 1.1 (0b795b8) and 16.80 mW in release 1.2 (186a7da) | release 1.3 |
-| clock power on the workload at typical (goal) | at most 7.0 mW | 5.28 mW; 7.43 mW in release 1.1 and 8.99 mW in release 1.2 | release 1.3 |
+| setup, routed, after the ECO rounds | at least 0 in every mode and corner | +0.181 ns (slow, `func`); +0.053 ns before the ECO rounds | release 1.4 run |
+| hold, routed | at least 0 | +0.048 ns (fast); -0.007 ns before the ECO rounds | release 1.4 run |
+| clock tree | at most 2.7 ns insertion, 0.6 ns skew | 1.818 ns mean at the registers, 0.528 ns skew with the SRAMs and 0.371 ns without (sign-off); 1.808 ns and 0.497 ns after the tree (`make check_clock_tree`) | release 1.4 run |
+| slew, capacitance, fanout | Liberty's and the SDC's | no miss | release 1.4 run |
+| static IR drop at the chip's 114 VDD and 94 VSS feed points | at most 2% per rail | VDD 0.812 mV (0.068%), VSS 0.566 mV (0.047%) | release 1.4 run |
+| power on the workload at typical (goal) | at most 14.5 mW | 12.71 mW; 14.84 mW in release 1.1 (0b795b8) and 16.80 mW in release 1.2 (186a7da) | release 1.4 run |
+| clock power on the workload at typical (goal) | at most 7.0 mW | 5.28 mW; 7.43 mW in release 1.1 and 8.99 mW in release 1.2 | release 1.4 run |
 | spares' power | at most 0.2 mW | 0 (the spare flops and any tree cells that serve only them) | `make power_breakdown` |
-| DRC, LVS, antennas, router | no marker | 0, clean, 0, 0 | release 1.3 |
-| equivalence, RTL against netlist, crossings, gate-level bench | pass | pass | release 1.3 |
-| RTL line and branch coverage | at least 90% | 100% and 99.5% | release 1.3 |
-| mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 | release 1.3 |
-| committed views equal to a rebuild | `rebuilt` | 6 of 6, the rebuild from an empty `build/` in a clone of the release commit | release 1.3 |
-| scan shift through eight chains | every chain shifts its pattern | pass, 877 to 878 flops a chain; the 72 spare flops are tied off and off the chains | `make scan_shift` |
+| DRC, LVS, antennas, router | no marker | 0, clean, 0, 0 | release 1.4 run |
+| equivalence, RTL against netlist, crossings, gate-level bench | pass | pass | release 1.4 run |
+| RTL line and branch coverage | at least 90% | 100% and 99.5% | release 1.4 run |
+| mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 | release 1.4 run |
+| committed views equal to a rebuild | `rebuilt` | 6 of 6, the rebuild from an empty `build/` in a clone of the release commit | release 1.4 run |
+| scan shift through eight chains | every chain shifts its pattern | pass, 877 to 878 flops a chain; the 72 spare flops are tied off and off the chains; `pkd_eco1`: pass, chain 2 at 879 flops with the notch register | `make scan_shift`, `make REVISION=eco1 scan_shift` |
 | four-state reset | no control output unknown after reset | pass | `make four_state` |
 | antenna figures in the abstract | every signal pin | 194 of 194 (129 inputs, each with a diode) | `make check_lef_antenna` |
 | Liberty views against flat timing | within 3% on every chain hop, without derates | pass at slow, typical and fast; worst +0.88% (`hop_data[47]` hold, slow) | `make pair_models` |
 | test top `pkd_pair`, every check in both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`); setup +0.261 ns (slow), hold +0.101 ns; static drop VDD 0.538 mV, VSS 0.707 mV; 27 of 30 mutants | `make pair_signoff` |
+| revision `pkd_eco1`, every check in both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks (33 with `--release`, five faults caught, `frozen` and ten goals among them) | `make REVISION=eco1 signoff_pkd` |
+| `pkd_eco1`: a metal-only change (goals and `frozen`) | no cell added, removed, moved or resized; Via4 and above unchanged | 0, 0, 0, 0; 22 nets routed again, 2,346 um of wire added on Metal1 to Metal4; `frozen` passes with Via4, Metal5, TopVia1 and TopMetal1 kept | release 1.4 run |
+| `pkd_eco1`: setup and hold, power, static drop | at least 0; the power goals of `pkd`; 2% | +0.181 ns (slow), +0.048 ns (fast), as release 1.3; 12.72 mW, 5.28 mW in the clock; VDD 0.809 mV, VSS 0.566 mV | release 1.4 run |
+| `pkd_eco1`: list loop, ports and chain ports | within 20 ps of release 1.3 | within 1 ps in both modes at both corners | `make eco1_slack` |
+| `pkd_eco1`: function | twelve bench runs, coverage at least release 1.3's, every mutant of the new logic caught | 12 runs in 0.57 s with `notch` in place of `doppler_wrap`; 100% of lines and 99.5% of branches, as release 1.3; 14 of 14 (`make eco1_mutants`), and sign-off's 29 of 30 | `make eco1_function` |
+| test top on the revision, `pkd_pair_eco1` | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`); setup +0.261 ns, hold +0.101 ns, as `pkd_pair`; model check within 0.88% | `make REVISION=eco1 pair_signoff` |
 
 ## Status
 
-Release 1.3 is signed off at both levels from a clean clone of the release commit ba968a3 whose `build/` started
-empty ([runs/release_1.3.rst](runs/release_1.3.rst)). There `make signoff RECORD=1` gave SIGNOFF PASS for `pkd` with
-30 checks, `rebuilt`, the outline goal and the two power goals among them, and for the test top with 29. Every other
-target of `make signoff` passed, the model check at all three corners among them. `signoff run --release` then gave
-SIGNOFF PASS for `pkd` with 32 checks, the eight planted faults each caught by its check, and for
-`pkd_pair` with 30. `signoff/pending` is empty. Every stage file and view of `pkd` in the clone equals,
-byte for byte and SPEF dates aside, that of the build in the working checkout whose views are committed
-(`runs/checksums.txt`; host and tools in `runs/host.txt`). RTL
-freeze stands at the RTL of commit 7579c5f, and no RTL change has been made since. The outline is fixed at 1,845.60 x
-1,160.46 um. Releases 1.2 (commit 186a7da) and 1.1 (commit 0b795b8) stay buildable from their commits.
+Release 1.4 is signed off: release 1.3 and its metal revision `pkd_eco1`, each with its test top, from a clean clone
+of the release commit 94227af whose `build/` started empty ([runs/release_1.4.rst](runs/release_1.4.rst)). There
+`make signoff RECORD=1 RELEASE=1` gave SIGNOFF PASS for `pkd` (30 checks; 32 with `--release`), `pkd_pair` (29; 30), `pkd_eco1` (31; 33) and `pkd_pair_eco1` (29; 30). Two release runs of the revision failed at first, one on a fault whose build met the spares' dont-touch and the test top's on `levels` because of it, and passed when run again after the fix (commit 94227af); the revision's base check failed once on a SPEF's size (commit 905dadb). The clone was moved from 79c8f2c to the later commits during the run, before the revision's part began, and nothing that release 1.3 builds from changed ([runs/release_1.4.rst](runs/release_1.4.rst), How it was run). Every other target of `make signoff` passed on both revisions,
+the scan shift, the four-state reset, the new-logic mutants, the slack table and the model check at all three corners
+among them. `signoff/pending` is empty. Every stage file and view of release 1.3's `pkd` in the clone equals that of
+the release 1.3 run (`runs/checksums.txt`, checked by `make eco1_base_check` before the ECO; host and tools in
+`runs/host.txt`). RTL freeze stands at the RTL of commit 7579c5f: the revision's RTL is `eco/notch.patch` on a copy.
+The outline is fixed at 1,845.60 x 1,160.46 um. Releases 1.3 (commit ba968a3), 1.2 (186a7da) and 1.1 (0b795b8) stay
+buildable from their commits.
+
+`pkd_eco1` uses four spare cells of three clusters (a flop and three muxes) and changes wires on Metal1 to Metal4 only,
+so only those seven masks change. Its notch register sits on scan chain 2, which grows to 879 flops, so it needs test
+patterns of its own. Its abstract equals release 1.3's, and its timing models differ by 8.3 ps at most.
 
 Release 1.3 takes 12.71 mW on the workload at typical, 5.28 mW of it in the clock, against 16.80 and 8.99 mW in
 release 1.2 and 14.84 and 7.43 mW in release 1.1. The spare flops are tied off and leave the clock tree and the scan
@@ -119,14 +132,16 @@ and installs the few Debian packages it needs.
 ## Use
 
 The test command is `make ci`. It runs the model's tests, checks that the committed cases are what the generator
-writes, lints the RTL, runs the unit benches, runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants`
-checks, runs the flow through detailed placement with the floorplan and scan check and the port-reset check (each also
-seen to fail on a spoiled copy), and runs sign-off's early checks on the placed `pkd` and the synthesized `pkd_pair`.
-It takes about ten minutes on 15 cores. `make signoff` rebuilds both levels to GDS, runs sign-off on each and the
-project's own checks. In the release 1.3 run, `make signoff` took 100 minutes from an empty `build/`, the first 30 of them
-beside a second build on the same 15 cores (`RECORD=1` writes `runs/signoff.csv`), and it ends with `make checksums`
-and `make host_record`. `make signoff_pkd` runs the whole sign-off of `pkd` on the routed database, and `mk/pair.mk`
-holds the test top's stages.
+writes, lints the RTL of both revisions, runs the unit benches, runs sign-off's `lock`, `design`, `bench`, `coverage`
+and `mutants` checks on release 1.3 and `lock`, `design` and `bench` on `pkd_eco1` (whose patch must apply to the
+frozen RTL), runs the mutants of the notch logic, runs the flow through detailed placement with the floorplan and
+scan check and the port-reset check (each also seen to fail on a spoiled copy), and runs sign-off's early checks on
+the placed `pkd` and the synthesized `pkd_pair`. It takes about ten minutes on 15 cores. `make signoff` rebuilds
+every level to GDS: `pkd` to its views, and then release 1.3 with its test top and `pkd_eco1` with its own side by
+side (`scripts/signoff_all.sh`), each signed off with the project's own checks. `RECORD=1` writes
+`runs/signoff.csv`, `RELEASE=1` ends each chain with sign-off's release runs, and it ends with `make checksums` and
+`make host_record`. In the release 1.4 run it took 120 minutes from an empty `build/`. `make signoff_pkd`
+runs the whole sign-off of `pkd` on the routed database, and `mk/pair.mk` holds the test top's stages.
 
 | command | result |
 |---|---|
@@ -141,6 +156,9 @@ holds the test top's stages.
 | `make views_record` | sizes and checksums of the netlist, SPEF and GDS for the release record |
 | `make checksums` | `runs/checksums.txt`, the size and SHA-256 of every stage file and view of both levels in flow order (GDS with their dates zeroed), and `scripts/checksums.py --compare OTHER` names the first stage that differs from another list |
 | `make power_breakdown` | `runs/power_breakdown.rst`, the clock and register power of the last sign-off run by part, unit and clock gate, with the free-running registers by unit (`SIGNOFF_DIR` and `POWER_OUT` point it at another run) |
+| `make eco1_rtl`, `make eco1_final` | the revision's RTL (the frozen RTL with `eco/notch.patch`) and its routed database in `build/pkd_eco1/` from release 1.3's |
+| `make REVISION=eco1 TARGET` | a target of `pkd` (views, `signoff_pkd`, `scan_shift`, `pair_signoff`, ...) on the revision, in its own folders |
+| `make eco1_slack`, `make eco1_image` | the before-and-after slack table of the ECO, and `runs/pkd_eco1_routed.png` with its nets and spares |
 | `make host_record` | `runs/host.txt`, the machine's CPU, cores, memory and OS, the tool versions and the flow's thread counts |
 
 `build/` holds every built file and is not committed. A stage reruns when the content of its inputs changes.
@@ -156,5 +174,6 @@ holds the test top's stages.
 | `flow/`, `scripts/` | the Yosys and OpenROAD stages and the project's own checks |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, floorplan, integration notes and review |
-| `views/` | the committed hand-off views: abstract, Liberty by corner and SDC by mode (generated) |
+| `views/`, `views_eco1/` | the committed hand-off views of release 1.3 and of `pkd_eco1`: abstract, Liberty by corner and SDC by mode (generated) |
+| `eco/` | the revision `pkd_eco1`: its RTL patch and the scripts of its metal ECO |
 | `runs/` | the run table and a record of each run that decided something |
