@@ -96,7 +96,7 @@ full size, the testbenches of both levels (locked), the constraints of both mode
 its two ECO rounds, the spare cells with their flops tied off, the power breakdown and goals, the hand-off views (committed in `views/`, with antenna figures in the abstract)
 and the test top, the project's own checks (floorplan, spares and scan, port resets, clock tree, scan shift,
 four-state reset, flat timing, model check and the abstract's antenna figures), the unit table and picture
-(`make image_units`), and RTL freeze. The ECO round's SRAM output and enable mends find nothing: the read registers
+(`make image_units`), RTL freeze, and the metal revision `pkd_eco1` (its RTL patch, model, notch case, review rows E1 to E10, the scripted ECO on release 1.3's routed database, its own sign-off and test top). The ECO round's SRAM output and enable mends find nothing: the read registers
 sit at their SRAM pins and every enable driver beside its gate (review R18 and R19). No scan chain ends on a flop that
 drives more than four loads, so every `scan_out` is taken from a short net of its own (R24).
 
