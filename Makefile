@@ -231,6 +231,7 @@ include mk/ci.mk mk/integration.mk
 include mk/views.mk
 include mk/power.mk
 include mk/eco1.mk mk/eco1_checks.mk
+include mk/sram_energy.mk
 
 # ---------------------------------------------------------------------------
 # sign-off
