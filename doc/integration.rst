@@ -237,64 +237,92 @@ Each strap is joined by TopVia2 arrays wherever it crosses a TopMetal1 pin of it
 points on VDD and 94 on VSS (``scripts/power_sources.tcl`` prints them for ``signoff/pkd.toml``). The specification
 allows 3% of static drop per rail, 2% inside ``pkd`` and 1% in the chip's grid down to these straps.
 
-The sign-off run fed the grid at exactly these points, with ideal supplies, and read this static drop:
+The sign-off run fed the grid at exactly these points, with ideal supplies, and read this static drop. The last
+column scales it to the supply current with the SRAMs' access energy counted (see below), and it is an estimate:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - feed points
-     - worst drop
+     - worst drop (sign-off)
+     - at the counted current (estimate)
      - limit inside ``pkd``
      - worst point
    * - VDD
      - 114
      - 0.812 mV, 0.068% of 1.20 V
+     - 1.00 mV, 0.083%
      - 2%
      - a buffer at (18.2, 654.1) um, near the west edge
    * - VSS
      - 94
      - 0.566 mV, 0.047%
+     - 0.70 mV, 0.058%
      - 2%
      - a buffer at (199.2, 612.1) um
+
+The drop was not analysed again at the counted current. The added current is drawn at the SRAM rows, away from the
+worst point, so the drop near the SRAMs can grow by more than the linear estimate. Either way it stays far below 2%.
 
 On the test top, whose TopMetal2 straps are fed only at its west and east edges (36 feed points on VDD, 34 on VSS),
 the straps add at most 0.538 mV on VDD and 0.707 mV on VSS (0.045% and 0.059%) against the 1% of the level above.
 
 On the bench's sustained workload at the typical corner (1.20 V, 25 C) and 120 MHz, 140 us or about 16,800 cycles,
-sign-off puts ``pkd`` at 12.71 mW, about 10.6 mA from VDD:
+sign-off puts ``pkd`` at 12.71 mW. Sign-off evaluates the SRAMs' access energy, which the Liberty gives as ``A_CLK``
+power under conditions on the enables, from each enable's own probability, and so it books 0.37 mW of their 3.27 mW.
+We count the accesses on a simulation of the routed netlist instead (``make sram_energy`` on the release 1.4
+netlists of commit 94227af, ``runs/sram_energy.rst``). Counted in, ``pkd`` takes 15.61 mW, and only the SRAM row
+changes:
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - power (mW)
-     - share
+     - sign-off (mW)
+     - counted (mW)
+     - share, counted
    * - clock network
      - 5.28
-     - 41.5%
+     - 5.28
+     - 33.8%
    * - registers
      - 5.56
-     - 43.8%
+     - 5.56
+     - 35.6%
    * - combinational logic
      - 1.50
-     - 11.8%
+     - 1.50
+     - 9.6%
    * - eight SRAMs
      - 0.37
-     - 2.9%
+     - 3.27
+     - 21.0%
    * - total
      - 12.71
+     - 15.61
      - 100%
    * - leakage, within the parts above
      - 0.014
-     - 0.11%
+     - 0.014
+     - 0.09%
+   * - supply current at 1.20 V
+     - 10.6 mA
+     - 13.0 mA
+     -
 
-The figures leave out glitch power, because the workload's activity comes from a simulation without cell delays.
+``pkd_eco1`` takes 12.72 mW by sign-off and 15.62 mW counted, the same 13.0 mA, and its drop at the counted current
+is 0.99 mV on VDD and 0.70 mV on VSS (estimate, from sign-off's 0.809 and 0.566 mV).
 
-``make power_breakdown`` splits the clock network and the registers further, from sign-off's power of each instance.
-The table gives the parts for this release and for release 1.2, whose clock network took 8.99 mW of 16.80 mW. The
-full tables, by unit and by clock gate with each enable's activity, are in ``runs/power_breakdown.rst`` and
-``runs/power_breakdown_1.2.rst``.
+The chip should budget the counted figure, 15.6 mW and 13.0 mA a copy at typical. Every write and read draws its
+access energy from the supply, and sign-off's figure leaves out about nine tenths of it. Both figures rest on the
+typical Liberty, and they leave out glitch power, because the workload's activity comes from a simulation without
+cell delays.
+
+``make power_breakdown`` splits the clock network and the registers further, from sign-off's power of each instance,
+and gives the SRAMs by bank both ways. The table gives the parts for this release and for release 1.2, whose clock
+network took 8.99 mW of 16.80 mW by sign-off. The full tables, by unit and by clock gate with each enable's activity,
+are in ``runs/power_breakdown.rst`` and ``runs/power_breakdown_1.2.rst``.
 
 .. list-table::
    :header-rows: 1

@@ -161,6 +161,15 @@ Clock figures are sign-off's at slow in ``func``.
      - +0.433 ns, +0.113 ns
      - +0.261 ns, +0.101 ns
 
+.. admonition:: Correction: SRAM access energy
+
+   The power figures of this record, and the ``goals`` check that passed ``power_mw`` at 12.71 mW, are sign-off's.
+   Sign-off puts the eight SRAMs at 0.37 mW because it evaluates their ``A_CLK`` access conditions from each enable's
+   own probability. Counted from the workload on the release 1.4 build of release 1.3, whose database and netlist
+   equal this run's (``make sram_energy LEVEL=pkd`` at commit 94227af, *SRAM access energy*), the SRAMs take 3.27 mW
+   and release 1.3 takes 15.61 mW. That misses the goal of 14.5 mW by 1.1 mW. The clock network (5.28 mW), the registers and the
+   combinational logic are the same either way. Releases 1.1 and 1.2 were not counted.
+
 The tree's sinks, its mean insertion and the register skew no longer depend on the spares, since no spare flop is a
 sink. The mean insertion is 0.15 ns above release 1.1's because the leaves are ``sg13g2_buf_4``, and the registers'
 skew is 0.11 ns above it, both within the limits of 2.7 ns and 0.6 ns. The registers behind the ports now lie within

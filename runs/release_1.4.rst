@@ -310,6 +310,17 @@ and the chain hop the paths from ``chain_in_*`` and to ``chain_out_*``.
      - 48,825 cells; 2,547,791 um
      - 48,825 cells; 2,550,137 um
 
+.. admonition:: Correction: SRAM access energy
+
+   The power figures above are sign-off's, and so is the ``power_mw`` of 12.716 mW that the revision's ``goals``
+   passed. Sign-off puts the eight SRAMs at 0.37 mW because it evaluates their ``A_CLK`` access conditions from each
+   enable's own probability. Counted from the workload on this run's netlists (``make sram_energy`` with ``LEVEL=pkd``
+   and ``LEVEL=pkd_eco1``, *SRAM access energy*), the SRAMs take 3.27 mW, release 1.3 takes 15.61 mW and ``pkd_eco1``
+   15.62 mW. Both miss the goal of 14.5 mW by about 1.1 mW. The clock power is the same either way, and the static
+   drop scaled to the counted current is about 1.00 mV on VDD and 0.70 mV on VSS for both (estimate). The power goals
+   of both levels are held as ``tool:`` rows in ``signoff/pending``, with the project's count standing in for the SRAM
+   share.
+
 Every group of ``make eco1_slack`` that the change must leave alone kept its slack within 1 ps in both modes at both
 corners (``ECO1_SLACK PASS``; the limit is 20 ps, and the check fails when given a limit below 0, as it was tried).
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Clock and register power of a signed-off pkd by part, unit and clock gate, from sign-off's own figures.
 
-    python3 scripts/power_breakdown.py DUMP_DIR UNITS_DIR --signoff SIGNOFF_DIR --database ODB --out RST
+    python3 scripts/power_breakdown.py DUMP_DIR UNITS_DIR --signoff SIGNOFF_DIR --database ODB --out RST \
+        [--sram-energy SRAM_ENERGY_JSON]
 
 DUMP_DIR is written by scripts/power_breakdown.tcl and UNITS_DIR by scripts/unit_dump.tcl, both on ODB.
 """
@@ -538,6 +539,82 @@ def enable_rows(breakdown):
     return rows, totals, sum(power.values())
 
 
+def read_sram_energy(path):
+    path = Path(path)
+    if not path.is_file() or path.stat().st_size == 0:
+        raise Failure(f"{path} is missing or empty: run make sram_energy for the level first")
+    count = json.loads(path.read_text())
+    for key in ("level", "banks", "signoff", "counted_sram_mw", "counted_total_mw", "supply_v"):
+        if key not in count:
+            raise Failure(f"{path}: no {key}")
+    for bank, entry in count["banks"].items():
+        for key in ("counts", "power_mw", "signoff_total_uw", "signoff_clock_term_uw", "counted_sram_uw"):
+            if key not in entry:
+                raise Failure(f"{path}: {bank} has no {key}")
+    sources = path.parent / "sources.sha"
+    netlist = None
+    if sources.is_file():
+        for line in sources.read_text().splitlines():
+            digest, _, name = line.partition("  ")
+            if name.endswith("views/pkd.v"):
+                netlist = (name, digest)
+    if netlist is None:
+        raise Failure(f"{sources} is missing or names no netlist")
+    count["netlist"] = netlist
+    return count
+
+
+# The SRAMs priced from their counted accesses. A bank keeps sign-off's power for every pin but A_CLK, and its
+# A_CLK term, which sign-off evaluates from each enable's own probability, is replaced by the counted energy.
+def sram_energy_rows(breakdown, figures, count, sram_clock, name):
+    if count["level"] != name:
+        raise Failure(f"the SRAM count is of {count['level']}, the sign-off run of {name}")
+    srams = sorted(n for n, kind in breakdown.kind.items() if kind == "sram")
+    missing = [n for n in srams if n not in count["banks"]]
+    extra = [n for n in count["banks"] if n not in srams]
+    if missing or extra:
+        raise Failure("SRAM count and power table differ: " + "; ".join(
+            [f"no count for {', '.join(missing)}"] * bool(missing) + [f"no SRAM {', '.join(extra)}"] * bool(extra)))
+    rows = []
+    signoff_sram = counted_sram = clock_term = 0.0
+    for bank in srams:
+        entry = count["banks"][bank]
+        signoff = breakdown.power[bank]["total"] * 1e3
+        counted = signoff - entry["signoff_clock_term_uw"] / 1e3 + entry["power_mw"]
+        agree(f"{bank} in the SRAM count's sign-off run against this one", entry["signoff_total_uw"] / 1e3, signoff,
+              breakdown.failures)
+        agree(f"{bank} counted here against the SRAM count's own", counted, entry["counted_sram_uw"] / 1e3,
+              breakdown.failures)
+        signoff_sram += signoff
+        counted_sram += counted
+        clock_term += entry["signoff_clock_term_uw"] / 1e3
+        counts = entry["counts"]
+        rows.append([f"``{bank}``", f"{counts.get('write', 0):,}", f"{counts.get('read', 0):,}",
+                     f"{signoff * 1e3:.1f}", f"{counted * 1e3:.1f}"])
+    writes = sum(entry["counts"].get("write", 0) for entry in count["banks"].values())
+    reads = sum(entry["counts"].get("read", 0) for entry in count["banks"].values())
+    rows.append(["total", f"{writes:,}", f"{reads:,}", f"{signoff_sram * 1e3:,.1f}", f"{counted_sram * 1e3:,.1f}"])
+    agree("SRAMs' A_CLK term in the SRAM count against their clock pin split here", clock_term, sram_clock * 1e3,
+          breakdown.failures)
+    agree("counted SRAM power here against the SRAM count's", counted_sram, count["counted_sram_mw"],
+          breakdown.failures)
+    total = figures["power_mw"]
+    counted_total = total - figures["macro_power_mw"] + counted_sram
+    agree("counted total here against the SRAM count's", counted_total, count["counted_total_mw"], breakdown.failures)
+    voltage = count["supply_v"]
+    clock_and_registers = f"{figures['clock_power_mw'] + figures['sequential_power_mw']:.3f}"
+    figures_rows = [
+        ["eight SRAMs, sign-off's macro group (mW)", f"{figures['macro_power_mw']:.3f}", f"{counted_sram:.3f}"],
+        ["clock network and registers (mW)", clock_and_registers, clock_and_registers],
+        ["combinational logic (mW)", f"{figures['combinational_power_mw']:.3f}",
+         f"{figures['combinational_power_mw']:.3f}"],
+        ["total (mW)", f"{total:.3f}", f"{counted_total:.3f}"],
+        [f"supply current at {voltage:g} V (mA)", f"{total / voltage:.2f}", f"{counted_total / voltage:.2f}"],
+    ]
+    return list_table(["bank", "writes", "reads", "sign-off (uW)", "counted (uW)"], rows), \
+        list_table(["figure", "sign-off", "counted"], figures_rows), counted_sram, counted_total
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("dump")
@@ -547,6 +624,7 @@ def main():
     parser.add_argument("--activity", help="default SIGNOFF/activity/activity.tcl")
     parser.add_argument("--report", help="default SIGNOFF/report.json")
     parser.add_argument("--database", required=True)
+    parser.add_argument("--sram-energy", help="the SRAM access count of make sram_energy (sram_energy.json)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     signoff = Path(args.signoff)
@@ -563,6 +641,7 @@ def main():
                     "macro_power_mw", "period_ns"):
             if key not in figures:
                 raise Failure(f"{report_file}: no figure {key}")
+        count = read_sram_energy(args.sram_energy) if args.sram_energy else None
         database_sha = sha256(args.database)
         recorded = [v for k, v in report.get("inputs", {}).items() if k.endswith("final.odb")]
         if recorded and database_sha not in recorded:
@@ -597,9 +676,12 @@ def main():
         agree("sum over clock gate groups against the parts less the register rest", group_total * 1e3,
               (parts_total - register_rest) * 1e3, breakdown.failures)
         free_rows, free_totals, free_power = enable_rows(breakdown)
+        if count:
+            bank_lines, total_lines, counted_sram, counted_total = sram_energy_rows(
+                breakdown, figures, count, sram_clock, report.get("name"))
         if breakdown.failures:
             raise Failure("; ".join(breakdown.failures))
-    except (Failure, OSError, json.JSONDecodeError) as error:
+    except (Failure, OSError, json.JSONDecodeError, TypeError, ValueError) as error:
         print(f"FAIL  {error}")
         return 1
 
@@ -620,9 +702,16 @@ def main():
         reach = f"The clock reaches {registers:,} scan flops ({spare_flops} of them spares) and {srams} SRAMs."
     clock_pin_power = sum(breakdown.parts(n)["register clock pins"][0] for n in breakdown.kind
                           if breakdown.kind[n] in REGISTER_CLASSES)
+    counted_source = ""
+    counted_intro = ""
+    if count:
+        counted_source = (f" and the SRAM access count of {count['level']} on the netlist with sha256 "
+                          f"{count['netlist'][1][:12]}")
+        counted_intro = (f" With the SRAMs' access energy counted from the workload it takes {counted_total:.2f} mW "
+                         "(*SRAMs and the total* below).")
     lines = [
         f".. Generated by scripts/power_breakdown.py (make power_breakdown) from sign-off's power of the database "
-        f"with sha256 {database_sha[:12]}. Do not edit.",
+        f"with sha256 {database_sha[:12]}{counted_source}. Do not edit.",
         "",
         "Clock and register power",
         "========================",
@@ -631,11 +720,11 @@ def main():
         f"own figures, and {figures['clock_power_mw'] + figures['sequential_power_mw']:.2f} mW of it is in the "
         f"clock network ({figures['clock_power_mw']:.2f} mW) and the registers "
         f"({figures['sequential_power_mw']:.2f} mW). {reach} {gated:,} flops sit behind {gates} clock gates "
-        f"(``sg13g2_slgcp_1``) and the rest are leaves of the free-running clock.",
+        f"(``sg13g2_slgcp_1``) and the rest are leaves of the free-running clock.{counted_intro}",
         "",
         "We split that power by part, by unit and by clock gate below. The figures come from sign-off's table of "
         "each instance's power (``power/instances.tsv`` of its folder), with its activity annotation, SPEF and "
-        f"routed database (sha256 {database_sha[:12]}, sign-off {report.get('version', '?')}, "
+        f"routed database (``{args.signoff}``, sha256 {database_sha[:12]}, sign-off {report.get('version', '?')}, "
         f"{report.get('verdict', '?')}). ``scripts/power_breakdown.tcl`` reads the same inputs into OpenROAD "
         "as sign-off does and adds what the table cannot give.",
         "",
@@ -660,12 +749,36 @@ def main():
     lines += [
         f"The SRAMs' own internal power due to their clock pins, {sram_clock * 1e3:.3f} mW of their "
         f"{sram_internal * 1e3:.3f} mW, is in sign-off's macro group and not in the table. The SRAM clock pins "
-        "above are only the charge of their ``A_CLK`` pins.",
+        "above are only the charge of their ``A_CLK`` pins." + (
+            " The internal power on ``A_CLK`` carries the SRAMs' access energy, most of which sign-off misses. It "
+            "is counted from the workload in *SRAMs and the total* below." if count else ""),
         "",
         "The clock nets' switching by capacitance, spares included:",
         "",
     ]
     lines += nets_lines
+    if count:
+        lines += [
+            "SRAMs and the total",
+            "-------------------",
+            "",
+            "The kit's Liberty gives an SRAM's access energy as internal power of ``A_CLK`` under conditions on "
+            "``A_MEN``, ``A_WEN`` and ``A_REN``. Sign-off evaluates each condition from the enables' own "
+            "probabilities as if they were independent, while a write asserts ``A_MEN`` and ``A_WEN`` together, so "
+            "it books only a small part of the accesses. We count them instead on a simulation of the routed "
+            f"netlist (``{count['netlist'][0]}``, sha256 {count['netlist'][1][:12]}) on the same workload, with "
+            f"``make sram_energy`` (``{args.sram_energy}``, beside sign-off's run in ``{count['signoff']}``). Each "
+            "bank keeps sign-off's power for every pin but ``A_CLK``, and its ``A_CLK`` term is replaced by the "
+            "counted energy of its edges at the typical Liberty.",
+            "",
+        ]
+        lines += bank_lines
+        lines += [
+            "The clock network, the registers and the combinational logic are as sign-off gives them, so only the "
+            "SRAMs and the total change:",
+            "",
+        ]
+        lines += total_lines
     lines += [
         "By unit",
         "-------",

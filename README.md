@@ -43,8 +43,8 @@ flow adds at placement; the routed cell area includes them. A row names `pkd_eco
 | clock tree | at most 2.7 ns insertion, 0.6 ns skew | 1.818 ns mean at the registers, 0.528 ns skew with the SRAMs and 0.371 ns without (sign-off); 1.808 ns and 0.497 ns after the tree (`make check_clock_tree`) | release 1.4 run |
 | slew, capacitance, fanout | Liberty's and the SDC's | no miss | release 1.4 run |
 | static IR drop at the chip's 114 VDD and 94 VSS feed points | at most 2% per rail | VDD 0.812 mV (0.068%), VSS 0.566 mV (0.047%) | release 1.4 run |
-| power on the workload at typical (goal) | at most 14.5 mW | 12.71 mW; 14.84 mW in release 1.1 (0b795b8) and 16.80 mW in release 1.2 (186a7da) | release 1.4 run |
-| clock power on the workload at typical (goal) | at most 7.0 mW | 5.28 mW; 7.43 mW in release 1.1 and 8.99 mW in release 1.2 | release 1.4 run |
+| power on the workload at typical (goal) | at most 14.5 mW | 12.71 mW by sign-off, 15.61 mW with the SRAMs' access energy counted, a miss of 1.1 mW (see Status); by sign-off 14.84 mW in release 1.1 (0b795b8) and 16.80 mW in release 1.2 (186a7da) | release 1.4 run; counted by `make sram_energy` on its netlist ([runs/sram_energy.rst](runs/sram_energy.rst)) |
+| clock power on the workload at typical (goal) | at most 7.0 mW | 5.28 mW, by sign-off and counted alike; 7.43 mW in release 1.1 and 8.99 mW in release 1.2 | release 1.4 run, [runs/sram_energy.rst](runs/sram_energy.rst) |
 | spares' power | at most 0.2 mW | 0 (the spare flops and any tree cells that serve only them) | `make power_breakdown` |
 | DRC, LVS, antennas, router | no marker | 0, clean, 0, 0 | release 1.4 run |
 | equivalence, RTL against netlist, crossings, gate-level bench | pass | pass | release 1.4 run |
@@ -58,7 +58,7 @@ flow adds at placement; the routed cell area includes them. A row names `pkd_eco
 | test top `pkd_pair`, every check in both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`); setup +0.261 ns (slow), hold +0.101 ns; static drop VDD 0.538 mV, VSS 0.707 mV; 27 of 30 mutants | `make pair_signoff` |
 | revision `pkd_eco1`, every check in both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks (33 with `--release`, five faults caught, `frozen` and ten goals among them) | `make REVISION=eco1 signoff_pkd` |
 | `pkd_eco1`: a metal-only change (goals and `frozen`) | no cell added, removed, moved or resized; Via4 and above unchanged | 0, 0, 0, 0; 22 nets routed again, 2,346 um of wire added on Metal1 to Metal4; `frozen` passes with Via4, Metal5, TopVia1 and TopMetal1 kept | release 1.4 run |
-| `pkd_eco1`: setup and hold, power, static drop | at least 0; the power goals of `pkd`; 2% | +0.181 ns (slow), +0.048 ns (fast), as release 1.3; 12.72 mW, 5.28 mW in the clock; VDD 0.809 mV, VSS 0.566 mV | release 1.4 run |
+| `pkd_eco1`: setup and hold, power, static drop | at least 0; the power goals of `pkd`; 2% | +0.181 ns (slow), +0.048 ns (fast), as release 1.3; 12.72 mW by sign-off and 15.62 mW with the SRAMs' access energy counted (a miss of 1.1 mW), 5.28 mW in the clock either way; VDD 0.809 mV, VSS 0.566 mV | release 1.4 run; counted by `make sram_energy` ([runs/sram_energy.rst](runs/sram_energy.rst)) |
 | `pkd_eco1`: list loop, ports and chain ports | within 20 ps of release 1.3 | within 1 ps in both modes at both corners | `make eco1_slack` |
 | `pkd_eco1`: function | twelve bench runs, coverage at least release 1.3's, every mutant of the new logic caught | 12 runs in 0.57 s with `notch` in place of `doppler_wrap`; 100% of lines and 99.5% of branches, as release 1.3; 14 of 14 (`make eco1_mutants`), and sign-off's 29 of 30 | `make eco1_function` |
 | test top on the revision, `pkd_pair_eco1` | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`); setup +0.261 ns, hold +0.101 ns, as `pkd_pair`; model check within 0.88% | `make REVISION=eco1 pair_signoff` |
@@ -79,11 +79,19 @@ buildable from their commits.
 so only those seven masks change. Its notch register sits on scan chain 2, which grows to 879 flops, so it needs test
 patterns of its own. Its abstract equals release 1.3's, and its timing models differ by 8.3 ps at most.
 
-Release 1.3 takes 12.71 mW on the workload at typical, 5.28 mW of it in the clock, against 16.80 and 8.99 mW in
-release 1.2 and 14.84 and 7.43 mW in release 1.1. The spare flops are tied off and leave the clock tree and the scan
-chains, so they cost nothing until an ECO clocks one (the steps are in the integration notes, *ECOs*), and the
-tree's leaf buffers are `sg13g2_buf_4` where they were `sg13g2_buf_16` ([runs/clock_power.rst](runs/clock_power.rst)).
-`make power_breakdown` splits the clock and register power by part, unit and clock gate for each release.
+Release 1.3 takes 12.71 mW on the workload at typical by sign-off, 5.28 mW of it in the clock, against 16.80 and
+8.99 mW in release 1.2 and 14.84 and 7.43 mW in release 1.1. Sign-off prices the eight SRAMs at 0.37 mW, because it
+evaluates the access conditions of their `A_CLK` power from each enable's own probability. Counted from the workload
+they take 3.27 mW ([runs/sram_energy.rst](runs/sram_energy.rst), `make sram_energy` on the release 1.4 netlists of
+94227af). With that count, release 1.3 takes 15.61 mW and `pkd_eco1` 15.62 mW, and both miss the goal of 14.5 mW by
+about 1.1 mW because of the 2.91 mW of SRAM access energy that sign-off leaves out. The clock's 5.28 mW is the same
+either way. The goal stands, and the power goals of `pkd`, `pkd_eco1` and `pkd_f140` are `tool:` rows in
+`signoff/pending`, with the project's count standing in for the SRAM share. The spare flops are tied off and leave
+the clock tree and the scan chains, so they cost nothing until an ECO clocks one (the steps are in the integration
+notes, *ECOs*), and the tree's leaf buffers are `sg13g2_buf_4` where they were `sg13g2_buf_16`
+([runs/clock_power.rst](runs/clock_power.rst)).
+`make power_breakdown` splits the clock and register power by part, unit and clock gate for each release, and
+sets the SRAMs' counted power beside sign-off's.
 
 Release 1.1 had been signed off on one build, and a later `make signoff` in a clean clone of 0b795b8 from an empty
 `build/` failed `rebuilt` at `pkd` (setup +0.074 ns) and `levels` at the test top; its logs are not kept here. A
