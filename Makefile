@@ -34,18 +34,39 @@ else ifeq ($(REVISION),eco1)
 DESIGN_JSON := designs/pkd_eco1.json
 export BUILD_DIR := build/pkd_eco1
 SIGNOFF_NAME := pkd_eco1
+else ifeq ($(REVISION),f140)
+DESIGN_JSON := designs/pkd_f140.json
+# F140_BUILD gives a trial of the grade's flow a folder of its own.
+F140_BUILD ?= build/pkd_f140
+export BUILD_DIR := $(F140_BUILD)
+SIGNOFF_NAME := pkd_f140
+else ifeq ($(REVISION),f140_trial)
+DESIGN_JSON := designs/pkd_f140.json
+export BUILD_DIR := build/pkd_f140_trial
+SIGNOFF_NAME := pkd_f140
 else
-$(error REVISION=$(REVISION): the revisions are release 1.3 (empty) and eco1)
+$(error REVISION=$(REVISION): the levels are release 1.3 (empty), eco1, f140 and f140_trial)
 endif
 LIST_DEPTH ?=
 export THREADS ?= 8
 export UNIT_FENCES ?= 0
-export SDC_FILE := constraints/pkd.sdc
 export LIST_DEPTH
 design_field = $(shell $(PYTHON) -c 'import json, sys; v = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(v) if isinstance(v, list) else v)' $(DESIGN_JSON) $(1) 2>/dev/null)
 export TOP := $(call design_field,top)
-export RTL_FILES := $(call design_field,files)
 B := $(BUILD_DIR)
+
+# Stage scripts by level. The 140 MHz grade (mk/f140.mk) has scripts of its own where it differs, so that release
+# 1.3's stage keys, which hash the scripts by path and content, stay as they are.
+SYNTH_TCL := flow/synth.tcl
+ifneq ($(filter f140 f140_trial,$(REVISION)),)
+export SDC_FILE := constraints/pkd_f140.sdc
+SYNTH_TCL := f140/flow/synth.tcl
+# The grade's RTL is a patched copy in its own build folder, whatever folder the design file names.
+export RTL_FILES := $(addprefix $(B)/rtl/,$(notdir $(call design_field,files)))
+else
+export SDC_FILE := constraints/pkd.sdc
+export RTL_FILES := $(call design_field,files)
+endif
 
 define key
 	@mkdir -p $(B)
@@ -62,6 +83,20 @@ endef
 
 OPENROAD_SCRIPTS := flow/common.tcl flow/settings.tcl flow/regions.tcl $(SDC_FILE)
 
+# A stage's script: the grade's own where it has one, otherwise release 1.3's. The grade's scripts source
+# f140/flow/common.tcl, which adds the grade's settings to release 1.3's.
+ifeq ($(REVISION),f140)
+stage_tcl = $(or $(wildcard f140/flow/$(1).tcl),flow/$(1).tcl)
+OPENROAD_SCRIPTS += f140/flow/common.tcl f140/flow/settings.tcl
+GLOBAL_PLACE_EXTRA := f140/flow/list_plan.tcl
+# The grade's SRAM read needs its clock pins early with the derates in, and short clock edges.
+TREE_LIMITS := SRAM_LEAD=0.3 SRAM_MAX_SLEW=0.19
+TREE_FAULT_ITEMS := insertion skew sram/bank0
+else
+stage_tcl = flow/$(1).tcl
+TREE_FAULT_ITEMS := insertion skew
+endif
+
 .PHONY: synth floorplan pdn global_place place timing
 synth: $(B)/synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -70,37 +105,37 @@ global_place: $(B)/4_global_place.odb
 place: $(B)/5_place.odb
 timing: $(B)/6_timing.rpt
 
-$(B)/1_synth.key: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl FORCE
+$(B)/1_synth.key: $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_TCL) FORCE
 	@test -n "$(TOP)" -a -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON): no top or files"; exit 1; }
-	$(call key,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl,top=$(TOP) depth=$(LIST_DEPTH))
+	$(call key,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_TCL),top=$(TOP) depth=$(LIST_DEPTH))
 $(B)/synth.v: $(B)/1_synth.key
-	$(call stage,1_synth,$(YOSYS) -c flow/synth.tcl)
+	$(call stage,1_synth,$(YOSYS) -c $(SYNTH_TCL))
 
-$(B)/2_floorplan.key: $(B)/1_synth.key flow/floorplan.tcl flow/scan.tcl $(OPENROAD_SCRIPTS) FORCE
+$(B)/2_floorplan.key: $(B)/1_synth.key $(call stage_tcl,floorplan) flow/scan.tcl $(OPENROAD_SCRIPTS) FORCE
 	$(call key,$(filter-out FORCE,$^))
 $(B)/2_floorplan.odb: $(B)/2_floorplan.key | $(B)/synth.v
-	$(call stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$(call stage,2_floorplan,$(OPENROAD) $(call stage_tcl,floorplan))
 
-$(B)/3_pdn.key: $(B)/2_floorplan.key flow/pdn.tcl $(OPENROAD_SCRIPTS) FORCE
+$(B)/3_pdn.key: $(B)/2_floorplan.key $(call stage_tcl,pdn) $(OPENROAD_SCRIPTS) FORCE
 	$(call key,$(filter-out FORCE,$^))
 $(B)/3_pdn.odb: $(B)/3_pdn.key | $(B)/2_floorplan.odb
-	$(call stage,3_pdn,$(OPENROAD) flow/pdn.tcl)
+	$(call stage,3_pdn,$(OPENROAD) $(call stage_tcl,pdn))
 
-$(B)/4_global_place.key: $(B)/3_pdn.key flow/global_place.tcl flow/spares.tcl flow/unit_plan.tcl flow/scan.tcl \
-		$(OPENROAD_SCRIPTS) FORCE
+$(B)/4_global_place.key: $(B)/3_pdn.key $(call stage_tcl,global_place) flow/spares.tcl flow/unit_plan.tcl flow/scan.tcl \
+		$(GLOBAL_PLACE_EXTRA) $(OPENROAD_SCRIPTS) FORCE
 	$(call key,$(filter-out FORCE,$^),threads=$(THREADS) fences=$(UNIT_FENCES))
 $(B)/4_global_place.odb: $(B)/4_global_place.key | $(B)/3_pdn.odb
-	$(call stage,4_global_place,$(OPENROAD) flow/global_place.tcl)
+	$(call stage,4_global_place,$(OPENROAD) $(call stage_tcl,global_place))
 
-$(B)/5_place.key: $(B)/4_global_place.key flow/place.tcl $(OPENROAD_SCRIPTS) FORCE
+$(B)/5_place.key: $(B)/4_global_place.key $(call stage_tcl,place) $(OPENROAD_SCRIPTS) FORCE
 	$(call key,$(filter-out FORCE,$^),threads=$(THREADS))
 $(B)/5_place.odb: $(B)/5_place.key | $(B)/4_global_place.odb
-	$(call stage,5_place,$(OPENROAD) flow/place.tcl)
+	$(call stage,5_place,$(OPENROAD) $(call stage_tcl,place))
 
-$(B)/6_timing.key: $(B)/5_place.key flow/timing.tcl $(OPENROAD_SCRIPTS) FORCE
+$(B)/6_timing.key: $(B)/5_place.key $(call stage_tcl,timing) $(OPENROAD_SCRIPTS) FORCE
 	$(call key,$(filter-out FORCE,$^))
 $(B)/6_timing.rpt: $(B)/6_timing.key | $(B)/5_place.odb
-	$(call stage,6_timing,$(OPENROAD) flow/timing.tcl)
+	$(call stage,6_timing,$(OPENROAD) $(call stage_tcl,timing))
 
 # ---------------------------------------------------------------------------
 # physical flow: clock tree to GDS
@@ -109,54 +144,55 @@ $(B)/6_timing.rpt: $(B)/6_timing.key | $(B)/5_place.odb
 cts: $(B)/7_cts.rpt
 repair: $(B)/8_repair.odb
 
-$(B)/7_cts.key: $(B)/5_place.key flow/cts.tcl $(OPENROAD_SCRIPTS) FORCE
+$(B)/7_cts.key: $(B)/5_place.key $(call stage_tcl,cts) $(OPENROAD_SCRIPTS) FORCE
 	$(call key,$(filter-out FORCE,$^),threads=$(THREADS))
 $(B)/7_cts.odb: $(B)/7_cts.key | $(B)/5_place.odb
-	$(call stage,7_cts,$(OPENROAD) flow/cts.tcl)
+	$(call stage,7_cts,$(OPENROAD) $(call stage_tcl,cts))
 
 # The tree must meet its insertion delay and skew limits before anything is built on it.
 $(B)/7_cts.rpt: $(B)/7_cts.odb scripts/check_clock_tree.tcl
-	$(call stage,7_cts_check,$(OPENROAD) scripts/check_clock_tree.tcl)
+	$(call stage,7_cts_check,$(TREE_LIMITS) $(OPENROAD) scripts/check_clock_tree.tcl)
 	@grep -E "^(PASS|FAIL|  )" $(B)/7_cts_check.log | tee $@
 
 check_clock_tree: $(B)/7_cts.rpt
 
-# The same check on a tree spoiled in memory (three delay cells ahead of one register's clock pin) must fail.
+# The same check on a tree spoiled in memory (three delay cells ahead of one register's clock pin and one ahead of
+# bank 0's SRAM clock pin) must fail.
 check_clock_tree_fault: $(B)/7_cts.odb
-	@if DAMAGE=1 $(OPENROAD) scripts/check_clock_tree.tcl > $(B)/check_clock_tree_fault.log 2>&1; then \
+	@if DAMAGE=1 $(TREE_LIMITS) $(OPENROAD) scripts/check_clock_tree.tcl > $(B)/check_clock_tree_fault.log 2>&1; then \
 		echo "check_clock_tree passed a spoiled tree"; exit 1; fi
 	@grep -E "^(FAIL|DAMAGE)" $(B)/check_clock_tree_fault.log
-	@for item in insertion skew; do \
+	@for item in $(TREE_FAULT_ITEMS); do \
 		grep -q "^FAIL  $$item " $(B)/check_clock_tree_fault.log || { echo "no failure of $$item"; exit 1; }; done
 	@echo "check_clock_tree fails on the spoiled tree, as it should"
 
-$(B)/8_repair.key: $(B)/7_cts.key flow/repair.tcl $(OPENROAD_SCRIPTS) FORCE
+$(B)/8_repair.key: $(B)/7_cts.key $(call stage_tcl,repair) $(OPENROAD_SCRIPTS) FORCE
 	$(call key,$(filter-out FORCE,$^),threads=$(THREADS))
 $(B)/8_repair.odb: $(B)/8_repair.key | $(B)/7_cts.rpt
-	$(call stage,8_repair,$(OPENROAD) flow/repair.tcl)
+	$(call stage,8_repair,$(OPENROAD) $(call stage_tcl,repair))
 
-$(B)/9_groute.key: $(B)/8_repair.key flow/global_route.tcl $(OPENROAD_SCRIPTS) FORCE
+$(B)/9_groute.key: $(B)/8_repair.key $(call stage_tcl,global_route) $(OPENROAD_SCRIPTS) FORCE
 	$(call key,$(filter-out FORCE,$^),threads=$(THREADS))
 $(B)/9_groute.odb: $(B)/9_groute.key | $(B)/8_repair.odb
-	$(call stage,9_groute,$(OPENROAD) flow/global_route.tcl)
+	$(call stage,9_groute,$(OPENROAD) $(call stage_tcl,global_route))
 
-$(B)/10_route.key: $(B)/9_groute.key flow/route.tcl $(OPENROAD_SCRIPTS) FORCE
+$(B)/10_route.key: $(B)/9_groute.key $(call stage_tcl,route) $(OPENROAD_SCRIPTS) FORCE
 	$(call key,$(filter-out FORCE,$^),threads=$(THREADS))
 $(B)/10_route.odb: $(B)/10_route.key | $(B)/9_groute.odb
-	$(call stage,10_route,$(OPENROAD) flow/route.tcl)
+	$(call stage,10_route,$(OPENROAD) $(call stage_tcl,route))
 
 # The ECO round always runs on the routed database, whether or not it finds anything to repair.
-$(B)/11_eco.key: $(B)/10_route.key flow/eco.tcl $(OPENROAD_SCRIPTS) FORCE
+$(B)/11_eco.key: $(B)/10_route.key $(call stage_tcl,eco) $(OPENROAD_SCRIPTS) FORCE
 	$(call key,$(filter-out FORCE,$^),threads=$(THREADS))
 $(B)/11_eco.odb: $(B)/11_eco.key | $(B)/10_route.odb
-	$(call stage,11_eco,ECO_FROM=10_route ECO_TO=11_eco $(OPENROAD) flow/eco.tcl)
+	$(call stage,11_eco,ECO_FROM=10_route ECO_TO=11_eco $(OPENROAD) $(call stage_tcl,eco))
 
 # A second round repairs on the first round's own extraction, since rerouting the nets that the first round touched
 # can move its worst path by tens of picoseconds.
-$(B)/12_eco.key: $(B)/11_eco.key flow/eco.tcl $(OPENROAD_SCRIPTS) FORCE
+$(B)/12_eco.key: $(B)/11_eco.key $(call stage_tcl,eco) $(OPENROAD_SCRIPTS) FORCE
 	$(call key,$(filter-out FORCE,$^),threads=$(THREADS))
 $(B)/12_eco.odb: $(B)/12_eco.key | $(B)/11_eco.odb
-	$(call stage,12_eco,ECO_FROM=11_eco ECO_TO=12_eco $(OPENROAD) flow/eco.tcl)
+	$(call stage,12_eco,ECO_FROM=11_eco ECO_TO=12_eco $(OPENROAD) $(call stage_tcl,eco))
 
 # GDS, streamed from the DEF with the kit's layer map
 KLAYOUT ?= klayout
@@ -169,7 +205,7 @@ route: $(B)/10_route.gds
 eco: $(B)/12_eco.gds
 final: $(B)/final.odb $(B)/final.gds
 
-ifeq ($(REVISION),)
+ifneq ($(REVISION),eco1)
 $(B)/final.odb: $(B)/12_eco.odb
 	cp $< $@
 $(B)/final.gds: $(B)/12_eco.gds
@@ -185,12 +221,13 @@ flow_ci: place check_floorplan check_floorplan_fault signoff_early
 
 .PHONY: check_floorplan check_floorplan_fault image
 check_floorplan: $(B)/5_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+	PLACED=$(B)/5_place.odb START=$(B)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # The same check on a copy spoiled in memory (a mirrored SRAM, a moved chain pin, a cut scan link, a clocked spare
 # flop, a removed spare cluster) must fail.
 check_floorplan_fault: $(B)/5_place.odb
-	@if DAMAGE=1 $(OPENROAD) scripts/check_floorplan.tcl > $(B)/check_floorplan_fault.log 2>&1; then \
+	@if DAMAGE=1 PLACED=$(B)/5_place.odb START=$(B)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(B)/check_floorplan_fault.log 2>&1; then \
 		echo "check_floorplan passed a spoiled design"; exit 1; fi
 	@grep -E "^(FAIL|DAMAGE)" $(B)/check_floorplan_fault.log
 	@for item in macros/bank0 pins/chain scan/all spares/count spares/reach spares/clock; do \
@@ -231,6 +268,7 @@ include mk/ci.mk mk/integration.mk
 include mk/views.mk
 include mk/power.mk
 include mk/eco1.mk mk/eco1_checks.mk
+include mk/f140.mk
 include mk/sram_energy.mk
 
 # ---------------------------------------------------------------------------

@@ -9,10 +9,14 @@ at the Doppler wrap. R18 to R23 come from reading the first passing sign-off run
 only because the ECO round patched it or because the interface left a cycle open. R24 comes from the test top's
 first run on the views of that closure. E1 to E6 come from the review of the plan of the metal revision ``pkd_eco1``
 (the static-target notch), and E7 to E10 from a second reading, by a reviewer with no part in the change, of the RTL
-patch ``eco/notch.patch``, the ECO plan and the first ECO script on the routed database.
+patch ``eco/notch.patch``, the ECO plan and the first ECO script on the routed database. G1 to G3 come from the
+review of the plan of the 140 MHz grade ``pkd_f140``, and F1 and F2 from a reading of the grade's RTL patches
+``f140/rtl.patch`` and ``f140/interp.patch`` by a reviewer with no part in them, who compared the grade's ports edge
+by edge with ``pkd_eco1`` under reset in mid-traffic, long back-pressure on the chain, frame switches and stress cases
+of its own. The chain-out slice's change in ``f140/rtl.patch`` came after that reading and was not part of it.
 
-Bench runs are named by their ``+test`` value in ``designs/pkd.json``, or in ``designs/pkd_eco1.json`` for the
-revision.
+Bench runs are named by their ``+test`` value in ``designs/pkd.json``, or in ``designs/pkd_eco1.json`` and
+``designs/pkd_f140.json`` for the revision and the grade.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +242,45 @@ revision.
      - *Bharani-PKD interface* gives each revision's meaning of bit 5 (Revisions), the notch register and its reset,
        and the integration notes give each revision's chain lengths.
      - bench ``notch``, ``doc/integration.rst`` (ECOs)
+   * - G1
+     - The grade's plan took release 1.3's function. A chip that sets header bit 5 for the notch and moves to the
+       faster grade gets its zero-velocity peaks back, and they push moving targets out of the 24 entries. The names
+       table gave K's default of 32 without saying that every release uses 24.
+     - high
+     - The grade has ``pkd_eco1``'s function: ``eco/notch.patch`` goes on the copy before the grade's own patches, and
+       K is 24. The interface gives each level's function by configuration bit and its latency.
+     - bench ``notch`` among the twelve runs of ``make f140_function``
+   * - G2
+     - Sign-off puts the eight SRAMs at 0.365 mW on the workload, while the workload's 8,192 writes and 2,826 reads at
+       the typical Liberty's energies come to 3.20 mW. A goal scaled from sign-off's 12.71 mW would be met by a figure
+       about 3 mW short, and release 1.3's counted 15.61 mW misses its own goal of 14.5 mW.
+     - medium
+     - The accesses are counted by kind on a simulation of each routed netlist and priced with the typical Liberty.
+       Every power figure of releases 1.3 and 1.4 is given both ways, the power goals stand as ``tool:`` rows in
+       ``signoff/pending``, and the grade's goal is its energy per cycle at most 10% above release 1.3's on each
+       figure. The static drop is scaled to the counted current.
+     - ``make sram_energy``, ``make sram_energy_fault``, ``runs/sram_energy.rst``
+   * - G3
+     - 7.142 ns less 0.25 ns of uncertainty and 0.31 ns of the scan flop's setup leaves 6.58 ns, and a 6.6 ns access
+       with the 5% derate is 6.93 ns, so the plan's stated lead of 0.3 ns on the SRAM clock did not close the read.
+       The placed trial missed it by 0.166 ns with an ideal clock.
+     - medium
+     - The read is budgeted term by term (6.46 ns of access at 0.19 ns of clock transition and 10 fF, 6.78 ns
+       derated). ``A_DOUT`` drives one register at the pins, the read registers are clocked late, and each SRAM
+       clock pin arrives at least 0.3 ns before its read registers with the derates in, at most 0.19 ns of transition.
+     - ``runs/f140_trial.rst``, ``make REVISION=f140 check_clock_tree`` (``sram/bankN``), sign-off's setup at slow
+   * - F1
+     - The interface gave the grade a ``latency_cycles`` of 14 and one port-level difference from ``pkd_eco1``, the
+       drain after a list completed by a non-zero last upstream word. The interpolator's new stage delays every local
+       entry by one cycle: in run ``table_limits`` ``coord_ready`` rises at edge 247 on the grade against 246 on
+       ``pkd_eco1``, with no upstream traffic at all.
+     - medium
+     - *Bharani-PKD interface* gives the grade's 15 cycles of ``latency_cycles`` and 16 to the bank, and both
+       differences with their effect on ``coord_ready``, ``chain_in_ready`` and the head copy's drain.
+     - ``bench_latency_cycles`` of ``make f140_function``, the reviewer's port traces of the twelve runs
+   * - F2
+     - The grade's notes gave its latency as 14 in one table and 15 further on, and described ``f140/rtl.patch`` as the
+       whole difference in two files, while ``f140/interp.patch`` changes three more.
+     - low
+     - One latency table for the finished grade, and each patch described with the files it changes.
+     - ``make f140_function``

@@ -507,3 +507,45 @@ The testbench measures three figures on the sustained workload.
 The 2 in the last line is fixed by the list: the end-of-frame word reaches the list one cycle behind the cell, and the
 first word of the drain is registered in the chain-out slice at the next edge. So ``latency_cycles`` is the number of
 cycles from the coordinate port register to the entry held in the list.
+
+Latency and cycle timing by level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 25 30
+
+   * - level
+     - clock in ``func``
+     - ``latency_cycles``
+     - cycles to the entry in its list bank
+   * - release 1.3
+     - 120 MHz
+     - 14
+     - 14
+   * - ``pkd_eco1``
+     - 120 MHz
+     - 14
+     - 14
+   * - ``pkd_f140``
+     - 140 MHz
+     - 15
+     - 16
+
+``pkd_f140`` has one more interpolator stage and registers each insertion one cycle before it reaches its list bank.
+The end-of-frame word closes the bank in the cycle in which the frame's last entry lands, so ``latency_cycles`` counts
+the interpolator's cycle but not the insertion register's. The 18-cycle limit applies to the count to the bank.
+
+With the notch clear, ``pkd_eco1`` has the cycle behaviour of release 1.3 at every port (see Revisions). ``pkd_f140``
+gives the same lists as ``pkd_eco1`` and differs from it at two points.
+
+* Every local entry leaves the interpolator one cycle later. A configuration header waits for the entries ahead of it,
+  so ``coord_ready`` rises one edge later after a header, and a frame on the chain head starts to drain one edge
+  later. Where an upstream word waits behind local entries, ``chain_in_ready`` follows one edge later.
+* When a non-zero upstream word with ``last`` set completes a bank's upstream part, ``chain_out_valid`` rises for that
+  list one edge later, because the word must land in the bank before the drain starts. A list completed in any other
+  way (a zero last word, the first word of the next list, a local end of frame on the chain head, or the chain-head
+  flag) is not delayed by this. The delayed bank also clears one cycle later, so a list that waits behind it drains
+  one cycle later, and ``coord_ready`` or ``chain_in_ready`` can follow one edge later where they wait on it.
+
+The handshake rules, the upstream rules, the meeting points and the reset timing are the same on all three levels.

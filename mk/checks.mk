@@ -4,6 +4,9 @@
 ifeq ($(REVISION),eco1)
 CHECKS_DIR := build/checks_eco1
 SCAN_SOURCE := $(B)/final.odb
+else ifeq ($(REVISION),f140)
+CHECKS_DIR := build/checks_f140
+SCAN_SOURCE := $(B)/5_place.odb
 else
 CHECKS_DIR := build/checks
 SCAN_SOURCE := $(B)/5_place.odb
@@ -38,7 +41,7 @@ scan_shift_fault: $(SCAN_NETLIST)
 	@grep -q "^chain 2: FAIL" $(CHECKS_DIR)/scan_fault/check.log || { echo "chain 2 shifted cleanly"; exit 1; }
 	@echo "scan_shift fails on the spoiled netlist, as it should"
 
-four_state: $(if $(REVISION),eco1_rtl)
+four_state: $(if $(REVISION),$(REVISION)_rtl)
 	$(PYTHON) scripts/four_state.py --design $(DESIGN_JSON) --work $(CHECKS_DIR)/four_state
 
 # The same run with the reset of chain_out_last taken out of a copy of the RTL must fail.

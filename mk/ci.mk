@@ -22,18 +22,18 @@ pair_function:
 
 # the handshake outputs are cleared through their data inputs (design review R16)
 check_port_resets: $(B)/5_place.odb
-	$(OPENROAD) scripts/check_port_resets.tcl
+	PLACED=$(B)/5_place.odb $(OPENROAD) scripts/check_port_resets.tcl
 
 # The same check with one register's reset pin moved onto the reset tree must fail.
 check_port_resets_fault: $(B)/5_place.odb
-	@if DAMAGE=1 $(OPENROAD) scripts/check_port_resets.tcl > $(B)/check_port_resets_fault.log 2>&1; then \
+	@if DAMAGE=1 PLACED=$(B)/5_place.odb $(OPENROAD) scripts/check_port_resets.tcl > $(B)/check_port_resets_fault.log 2>&1; then \
 		echo "check_port_resets passed a spoiled design"; exit 1; fi
 	@grep -q "^FAIL  chain_in_ready" $(B)/check_port_resets_fault.log || { echo "no failure of chain_in_ready"; exit 1; }
 	@echo "check_port_resets fails on the spoiled design, as it should"
 
-# What CI runs, in order of cost: the model, the cases, lint, the unit benches, sign-off's function checks,
-# the flow through placement with its checks and the early runs of both levels.
-ci: model_test cases-check lint list_unit interp_unit function pair_function eco1_function eco1_mutants flow_ci check_port_resets check_port_resets_fault scan_shift scan_shift_fault four_state four_state_fault pair_early
+# What CI runs, in order of cost: the model, the cases, lint, the unit benches, sign-off's function checks of each
+# level, the flow through placement with its checks, the grade's flow through global placement, and the early runs.
+ci: model_test cases-check lint list_unit interp_unit function pair_function eco1_function eco1_mutants f140_function flow_ci f140_flow_ci check_port_resets check_port_resets_fault scan_shift scan_shift_fault four_state four_state_fault pair_early
 
 # Every level from its sources to GDS, sign-off of all four levels, the project's own checks, and the checksums of
 # the stage files and the host record for the run record. It takes hours and runs outside CI. After pkd's views,

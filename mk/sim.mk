@@ -13,9 +13,9 @@ KIT_MODELS := \
 
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-.PHONY: lint lint-pkd lint-pkd_pair lint-pkd_eco1
+.PHONY: lint lint-pkd lint-pkd_pair lint-pkd_eco1 lint-pkd_f140
 
-lint: lint-pkd lint-pkd_pair lint-pkd_eco1
+lint: lint-pkd lint-pkd_pair lint-pkd_eco1 lint-pkd_f140
 
 lint-pkd lint-pkd_pair: lint-%: designs/%.json mk/lint.vlt
 	@test -n "$(call json_files,$<)" || { echo "lint: no RTL files in $<"; exit 1; }
@@ -26,3 +26,9 @@ lint-pkd lint-pkd_pair: lint-%: designs/%.json mk/lint.vlt
 lint-pkd_eco1: designs/pkd_eco1.json mk/lint.vlt eco1_rtl
 	$(VERILATOR) --lint-only -Wall -DFUNCTIONAL mk/lint.vlt --top-module pkd $(call json_files,$<) $(KIT_MODELS)
 	@echo "lint pkd_eco1: clean"
+
+# the grade's patched copy, whose top is pkd
+lint-pkd_f140: designs/pkd_f140.json mk/lint.vlt f140_rtl
+	@test -n "$(call json_files,$<)" || { echo "lint: no RTL files in $<"; exit 1; }
+	$(VERILATOR) --lint-only -Wall -DFUNCTIONAL mk/lint.vlt --top-module pkd $(call json_files,$<) $(KIT_MODELS)
+	@echo "lint pkd_f140: clean"

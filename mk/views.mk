@@ -11,8 +11,11 @@ views: $(VIEWS)
 
 # The headers name the last commit that changed the database's sources, not HEAD, so that committing the
 # views leaves their headers and sign-off's comparison with a fresh build as they are.
-# For the revision they are the patch and the scripts that make its database (ECO1_DATABASE_SOURCES, mk/eco1.mk).
-VIEWS_COMMIT = $(shell git log -1 --format=%h -- $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) flow $(if $(REVISION),$(ECO1_DATABASE_SOURCES)))
+# For the revision they are the patch and the scripts that make its database (ECO1_DATABASE_SOURCES, mk/eco1.mk), and
+# for the grade its patches and its own scripts.
+VIEWS_SOURCES_eco1 = $(ECO1_DATABASE_SOURCES)
+VIEWS_SOURCES_f140 = $(F140_PATCHES) f140
+VIEWS_COMMIT = $(shell git log -1 --format=%h -- $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) flow $(VIEWS_SOURCES_$(REVISION)))
 
 # timing models and parasitics, one corner a session
 $(V)/pkd_%.lib $(V)/pkd_%.spef: $(B)/final.odb flow/views.tcl $(OPENROAD_SCRIPTS)
