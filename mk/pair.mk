@@ -1,9 +1,18 @@
 # The test top pkd_pair, included by the Makefile
 
-# On the revision the test top is a level of its own, pkd_pair_eco1, in its own folder, so that neither build
-# overwrites the other's databases.
+# On the revision and on the 140 MHz grade the test top is a level of its own, pkd_pair_eco1 or pkd_pair_f140, in
+# its own folder, so that no build overwrites another's databases. The grade's test top has its own constraints at
+# 7.142 ns and its own flat timing and model check scripts, since those in scripts/ read constraints/pkd_pair.sdc.
+PAIR_SDC := constraints/pkd_pair.sdc
+PAIR_FLAT_TCL := scripts/flat_timing.tcl
+PAIR_MODELS_TCL := scripts/check_models.tcl
 ifeq ($(REVISION),eco1)
 PAIR_NAME := pkd_pair_eco1
+else ifeq ($(REVISION),f140)
+PAIR_NAME := pkd_pair_f140
+PAIR_SDC := constraints/pkd_pair_f140.sdc
+PAIR_FLAT_TCL := f140/flow/pair_flat_timing.tcl
+PAIR_MODELS_TCL := f140/flow/pair_check_models.tcl
 else
 PAIR_NAME := pkd_pair
 endif
@@ -37,9 +46,9 @@ PKD_VIEWS ?= $(if $(wildcard $(B)/views/pkd.lef),$(B)/views,$(P)/provisional)
 PKD_VIEW_FILES := $(addprefix $(PKD_VIEWS)/,pkd.lef pkd.v $(foreach corner,slow typ fast,pkd_$(corner).lib pkd_$(corner).spef))
 PKD_VIEW_DEPS := $(if $(filter $(P)/provisional,$(PKD_VIEWS)),$(PKD_VIEW_FILES))
 STA ?= sta -no_init -exit
-PAIR_ENV := BUILD_DIR=$(P) SDC_FILE=constraints/pkd_pair.sdc THREADS=$(PAIR_THREADS) PKD_VIEWS=$(PKD_VIEWS) \
+PAIR_ENV := BUILD_DIR=$(P) SDC_FILE=$(PAIR_SDC) THREADS=$(PAIR_THREADS) PKD_VIEWS=$(PKD_VIEWS) \
 	PAIR_CLOCK_AT_REGISTERS=1
-PAIR_SCRIPTS := flow/common.tcl flow/settings.tcl flow/pair_common.tcl flow/pair_settings.tcl constraints/pkd_pair.sdc
+PAIR_SCRIPTS := flow/common.tcl flow/settings.tcl flow/pair_common.tcl flow/pair_settings.tcl $(PAIR_SDC)
 
 .PHONY: pair_provisional
 pair_provisional: $(addprefix $(P)/provisional/,pkd.lef pkd.v $(foreach corner,slow typ fast,pkd_$(corner).lib))
@@ -135,20 +144,20 @@ PAIR_CORNERS := slow typ fast
 pair_flat: $(foreach corner,$(PAIR_CORNERS),$(P)/flat/hops_$(corner).tsv)
 pair_models: $(foreach corner,$(PAIR_CORNERS),$(P)/models/hops_$(corner).tsv)
 
-$(P)/flat/hops_%.tsv: $(P)/final.odb scripts/flat_timing.tcl constraints/pkd_pair.sdc FORCE
+$(P)/flat/hops_%.tsv: $(P)/final.odb $(PAIR_FLAT_TCL) $(PAIR_SDC) FORCE
 	@mkdir -p $(P)/flat
-	CORNER=$* $(PAIR_ENV) $(STA) scripts/flat_timing.tcl > $(P)/flat/flat_$*.log 2>&1 || { tail -5 $(P)/flat/flat_$*.log; exit 1; }
+	CORNER=$* $(PAIR_ENV) $(STA) $(PAIR_FLAT_TCL) > $(P)/flat/flat_$*.log 2>&1 || { tail -5 $(P)/flat/flat_$*.log; exit 1; }
 	@grep -E "^(hop|worst)" $(P)/flat/flat_$*.log | tail -3
 
-$(P)/models/hops_%.tsv: $(P)/flat/hops_%.tsv scripts/check_models.tcl constraints/pkd_pair.sdc FORCE
+$(P)/models/hops_%.tsv: $(P)/flat/hops_%.tsv $(PAIR_MODELS_TCL) $(PAIR_SDC) FORCE
 	@mkdir -p $(P)/models
-	CORNER=$* $(PAIR_ENV) $(STA) scripts/check_models.tcl > $(P)/models/models_$*.log 2>&1 || { tail -8 $(P)/models/models_$*.log; exit 1; }
+	CORNER=$* $(PAIR_ENV) $(STA) $(PAIR_MODELS_TCL) > $(P)/models/models_$*.log 2>&1 || { tail -8 $(P)/models/models_$*.log; exit 1; }
 	@grep -E "^(PASS|FAIL)" $(P)/models/models_$*.log
 
 # The same check with the fast corner's view in place of the slow one must fail.
 pair_models_fault: $(P)/flat/hops_slow.tsv
 	@mkdir -p $(P)/models
-	@if CORNER=slow VIEW_CORNER=fast $(PAIR_ENV) $(STA) scripts/check_models.tcl > $(P)/models/models_fault.log 2>&1; then \
+	@if CORNER=slow VIEW_CORNER=fast $(PAIR_ENV) $(STA) $(PAIR_MODELS_TCL) > $(P)/models/models_fault.log 2>&1; then \
 		echo "check_models passed the fast view against slow flat timing"; exit 1; fi
 	@grep -E "^(FAIL|VIEW)" $(P)/models/models_fault.log
 	@echo "check_models fails on the wrong corner's view, as it should"
