@@ -268,7 +268,7 @@ include mk/ci.mk mk/integration.mk
 include mk/views.mk
 include mk/power.mk
 include mk/eco1.mk mk/eco1_checks.mk
-include mk/f140.mk
+include mk/f140.mk mk/f140_checks.mk
 include mk/sram_energy.mk
 
 # ---------------------------------------------------------------------------

@@ -54,7 +54,7 @@
       "+test=random",
       "+test=reset",
       "+test=reset_lower",
-      "+test=table_limits",
+      "+test=f140_stages",
       "+test=upstream",
       "+test=workload"
     ]

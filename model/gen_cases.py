@@ -1064,6 +1064,122 @@ def notch(seed):
 ECO1_RUNS = [(RUNS.index(doppler_wrap) + 1, notch)]
 
 
+# Speed grade pkd_f140: the function of pkd_eco1 with an insertion register, chain-in data registers that load
+# whenever their entry is free, and one more interpolator stage. Sign-off takes twelve runs at most, so its run
+# opens with table_limits's sequence and takes that run's place and seed.
+
+def divider_wide_steps(numerator, curvature):
+    """The kinds of two-step divider step ('first', 'kept', 'taken') whose remainder reaches bit 16."""
+    reached = set()
+    remainder = numerator
+    for _ in range(3):
+        first = remainder - curvature
+        if first >= 0:
+            second = 2 * first - curvature
+            kind, rest = ("taken", second) if second >= 0 else (None, 2 * first)
+            if first >= 1 << 16:
+                reached.add("first")
+        else:
+            second = 2 * remainder - curvature
+            kind, rest = ("kept", second) if second >= 0 else (None, 2 * remainder)
+        if kind and second >= 1 << 16:
+            reached.add(kind)
+        remainder = 2 * rest
+    return reached
+
+
+def wide_peak(tile, rng, r, c, wanted):
+    """A peak well above its range neighbours, whose range division reaches bit 16 in the step kind wanted."""
+    while True:
+        b = rng.randint(0xC000, 0xFFFF)
+        above, below = rng.randint(0, b - 1), rng.randint(0, b)
+        if wanted in divider_wide_steps(abs(above - below), 2 * b - above - below):
+            break
+    left, right = rng.randint(0, b - 1), rng.randint(0, b)
+    for dc in (-1, 0, 1):
+        tile.set(r - 1, c + dc, above if dc == 0 else min(above, 0x0400))
+        tile.set(r + 1, c + dc, below if dc == 0 else min(below, 0x0400))
+    tile.set(r, c - 1, left)
+    tile.set(r, c + 1, right)
+    tile.set(r, c, b)
+
+
+def f140_stages(seed):
+    case = table_limits(seed)
+    case.name = "f140_stages"
+    case.title = ("table_limits's sequence, then wide and flat-topped peaks, upstream lists back to back in a "
+                  "local burst, and a block reset with tokens in the interpolator")
+    case.lines[case.lines.index("P watchdog 20000")] = "P watchdog 40000"
+    rng = case.rng
+
+    case.comment("frame 4: peaks far above their neighbours, whose curvatures above 2^16 reach bit 16 of the divider")
+    case.comment("remainders, and vertical plateaus whose power sums sit just below a rounding step")
+    case.configure(model.Config(tile=9, head=True, range_table=random_table(rng), doppler_table=random_table(rng)))
+    tile = Tile(rng, 0x0100, 0x0400)
+    slots = [(r, c) for r in range(3, 62, 3) for c in range(4, 60, 4)]
+    rng.shuffle(slots)
+    cells = []
+    for index, wanted in enumerate(["first", "kept", "taken"] * 4):
+        wide_peak(tile, rng, *slots[index], wanted)
+        cells.append(slots[index])
+    # With d = 64 in range and 11 in Doppler at scale 1 the sum is 8434 + 256, 14 below a multiple of 512.
+    for index, (doppler_d, scale) in enumerate([(11, 1), (11, 3), (-11, 5), (27, 1), (-5, 9), (19, 2)]):
+        r, c = slots[12 + index]
+        axis_peak(tile, r, c, rng.randint(0x6000, 0xE000), 64, doppler_d, scale)
+        cells.append((r, c))
+    case.write_tile(0, tile, cells)
+    case.cells(0, cells)
+    case.eof(4)
+
+    case.comment("frames 5 to 7: lists 5 and 6 come from upstream back to back while frame 6's peaks and other cells")
+    case.comment("arrive, and list 6 goes on merging while frame 7's arrive, so the chain-in slice's spare entry holds")
+    case.comment("words at the ends of both lists; list 7 waits for list 6 to drain")
+    case.configure(model.Config(tile=10, head=False), load_tables=False)
+    tiles = [Tile(rng), Tile(rng), Tile(rng)]
+    cells = [scattered_peaks(case, tiles[0], 20), flagged_cells(case, tiles[1], 90, 90),
+             flagged_cells(case, tiles[2], 60, 60)]
+    case.write_tile(1, tiles[0], cells[0])
+    case.cells(1, cells[0])
+    case.eof(5)
+    case.write_tile(0, tiles[1], cells[1])
+    case.write_tile(1, tiles[2], cells[2])
+    start = case.count["coord"]
+    case.cells(0, cells[1])
+    case.wait("up", coord=start + 20)
+    case.upstream_list(5, upstream_entries(case, 3, 30))
+    case.upstream_list(6, upstream_entries(case, 3, 30))
+    case.eof(6)
+    case.cells(1, cells[2], wait_map=False)
+    case.eof(7)
+    case.wait("up", out=case.drained_words())
+    case.upstream_list(7, upstream_entries(case, 3, 30))
+
+    case.comment("frame 8: a block reset three cycles after the last cell of a burst of peaks, with a token in")
+    case.comment("every stage of the interpolator; frames 9 and 10 then carry a few peaks in each buffer")
+    case.wait("coord", out=case.drained_words(), delay=5)
+    case.configure(model.Config(tile=11, head=True), load_tables=False)
+    tile = Tile(rng)
+    cells = scattered_peaks(case, tile, 60)
+    case.write_tile(0, tile, cells)
+    case.cells(0, cells)
+    case.block_reset(6, coord=case.count["coord"], out=case.drained_words(), delay=3)
+
+    case.wait("coord", resets=1, delay=40)
+    settings = model.Config(tile=12, head=True, range_table=random_table(rng), doppler_table=random_table(rng))
+    case.configure(settings)
+    case.wait("map", resets=1)
+    for frame, buffer in ((9, 1), (10, 0)):
+        tile = Tile(rng)
+        cells = scattered_peaks(case, tile, 4)
+        case.write_tile(buffer, tile, cells)
+        case.cells(buffer, cells)
+        case.eof(frame)
+    return case
+
+
+F140_RUNS = [(RUNS.index(table_limits) + 1, f140_stages)]
+
+
 # pkd_pair: u_upper (index 0) heads the column and u_lower (index 1) merges its lists. In pair_upstream u_upper
 # is not the head, and the bench stands in for the copy above it.
 
@@ -1490,7 +1606,7 @@ def main():
         return 0
 
     differ = []
-    for seed, run in list(enumerate(RUNS + PAIR_RUNS, start=1)) + ECO1_RUNS:
+    for seed, run in list(enumerate(RUNS + PAIR_RUNS, start=1)) + ECO1_RUNS + F140_RUNS:
         case = run(seed)
         path = os.path.join(args.out, f"{case.name}.case")
         text = case.text()

@@ -82,8 +82,8 @@ EQUIVALENT = ("equivalent", "bitwise AND in the notch term (changes nothing)",
               [(PEAK, NOTCH_CELL, "    assign notch_cell = cfg_notch & first_bin;\n")])
 
 
-def design_fields():
-    with open(os.path.join(ROOT, DESIGN)) as handle:
+def design_fields(design=None):
+    with open(os.path.join(ROOT, design or DESIGN)) as handle:
         design = json.load(handle)
     return design["files"], design["bench"], design["clocks"][0]["period_ns"]
 
@@ -104,36 +104,50 @@ def prepare(work, mutant):
     return rtl
 
 
+def build_bench(sources, bench, obj, log_path):
+    """Builds the bench as tb/run_bench.sh does. Returns the binary, or None when the build fails."""
+    models = [argument for model in MODELS for argument in ("-v", os.path.join(KIT, model))]
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
+               "-j", "1", "--top-module", bench["top"], "-Mdir", obj] + sources + bench["files"] + models
+    with open(log_path, "w") as log:
+        if subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            return None
+    return os.path.join(obj, "V" + bench["top"])
+
+
+def run_once(binary, run, period, log_path, extra=(), timeout=120):
+    """Runs the bench once. Returns what failed, or None when the run passes."""
+    label = run.lstrip("+").replace(" +", ",")
+    try:
+        result = subprocess.run([binary] + run.split() + list(extra) + [f"+period_ns={period}"],
+                                cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return f"{label} hangs"
+    with open(log_path, "w") as log:
+        log.write(result.stdout + result.stderr)
+    lines = [line for line in result.stdout.splitlines() if not line.startswith(("- ", "FIGURE "))]
+    failures = [line for line in lines if "BENCH FAIL" in line]
+    if result.returncode != 0 or not lines or lines[-1] != "BENCH PASS" or failures:
+        return f"{label}: " + (failures[0] if failures else f"exit {result.returncode}")
+    return None
+
+
 def judge(work, mutant):
     """Builds the bench on one mutant and runs it. Returns (caught, text)."""
     name = mutant[0]
     files, bench, period = design_fields()
     rtl = prepare(work, mutant)
     sources = [os.path.join(rtl, os.path.basename(path)) for path in files]
-    models = [argument for model in MODELS for argument in ("-v", os.path.join(KIT, model))]
-    obj = os.path.join(work, name, "obj")
-
-    # the build of tb/run_bench.sh
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
-               "-j", "1", "--top-module", bench["top"], "-Mdir", obj] + sources + bench["files"] + models
-    with open(os.path.join(work, name, "build.log"), "w") as log:
-        if subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            raise RuntimeError(f"{name}: the bench does not build, see {log.name}")
+    log_path = os.path.join(work, name, "build.log")
+    binary = build_bench(sources, bench, os.path.join(work, name, "obj"), log_path)
+    if binary is None:
+        raise RuntimeError(f"{name}: the bench does not build, see {log_path}")
 
     for run in RUNS:
         label = run.lstrip("+").replace(" +", ",")
-        path = os.path.join(work, name, f"run.{label}.log")
-        try:
-            result = subprocess.run([os.path.join(obj, "V" + bench["top"])] + run.split() + [f"+period_ns={period}"],
-                                    cwd=ROOT, capture_output=True, text=True, timeout=120)
-        except subprocess.TimeoutExpired:
-            return True, f"{label} hangs"
-        with open(path, "w") as log:
-            log.write(result.stdout + result.stderr)
-        lines = [line for line in result.stdout.splitlines() if not line.startswith(("- ", "FIGURE "))]
-        failures = [line for line in lines if "BENCH FAIL" in line]
-        if result.returncode != 0 or not lines or lines[-1] != "BENCH PASS" or failures:
-            return True, f"{label}: " + (failures[0] if failures else f"exit {result.returncode}")
+        failure = run_once(binary, run, period, os.path.join(work, name, f"run.{label}.log"))
+        if failure:
+            return True, failure
     return False, "every run passes"
 
 
