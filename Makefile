@@ -92,7 +92,9 @@ GLOBAL_PLACE_EXTRA := f140/flow/list_plan.tcl
 # The grade's SRAM read needs its clock pins early with the derates in, and short clock edges.
 TREE_LIMITS := SRAM_LEAD=0.3 SRAM_MAX_SLEW=0.19
 TREE_FAULT_ITEMS := insertion skew sram/bank0
+FLOORPLAN_SETTINGS := flow/settings.tcl f140/flow/settings.tcl f140/flow/checks.tcl
 else
+FLOORPLAN_SETTINGS := flow/settings.tcl
 stage_tcl = flow/$(1).tcl
 TREE_FAULT_ITEMS := insertion skew
 endif
@@ -221,12 +223,13 @@ flow_ci: place check_floorplan check_floorplan_fault signoff_early
 
 .PHONY: check_floorplan check_floorplan_fault image
 check_floorplan: $(B)/5_place.odb
-	PLACED=$(B)/5_place.odb START=$(B)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	PLACED=$(B)/5_place.odb START=$(B)/2_floorplan.odb SETTINGS="$(FLOORPLAN_SETTINGS)" $(OPENROAD) scripts/check_floorplan.tcl
 
 # The same check on a copy spoiled in memory (a mirrored SRAM, a moved chain pin, a cut scan link, a clocked spare
 # flop, a removed spare cluster) must fail.
 check_floorplan_fault: $(B)/5_place.odb
-	@if DAMAGE=1 PLACED=$(B)/5_place.odb START=$(B)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	@if DAMAGE=1 PLACED=$(B)/5_place.odb START=$(B)/2_floorplan.odb SETTINGS="$(FLOORPLAN_SETTINGS)" \
+		$(OPENROAD) scripts/check_floorplan.tcl \
 		> $(B)/check_floorplan_fault.log 2>&1; then \
 		echo "check_floorplan passed a spoiled design"; exit 1; fi
 	@grep -E "^(FAIL|DAMAGE)" $(B)/check_floorplan_fault.log

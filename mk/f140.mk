@@ -51,7 +51,7 @@ F140_ENERGY := build/sram_energy/pkd_f140/sram_energy.json
 F140_ENERGY_REFERENCE := build/sram_energy/pkd/sram_energy.json
 
 f140_energy:
-	$(MAKE) --no-print-directory sram_energy LEVEL=pkd
+	$(MAKE) --no-print-directory sram_energy LEVEL=pkd SRAM_ENERGY_SIGNOFF=build/signoff/pkd
 	$(MAKE) --no-print-directory sram_energy LEVEL=pkd_f140
 	$(PYTHON) scripts/energy_ratio.py $(F140_ENERGY) $(F140_ENERGY_REFERENCE) --max 1.10
 

@@ -2,7 +2,8 @@
 #
 #   openroad -no_init -exit scripts/check_floorplan.tcl
 #   env: PLACED (default build/pkd/5_place.odb), START (build/pkd/2_floorplan.odb),
-#        SETTINGS (flow/settings.tcl), DAMAGE=1 spoils the loaded design first to show that the check fails
+#        SETTINGS (flow/settings.tcl, or a list of files read in turn), DAMAGE=1 spoils the loaded design first to
+#        show that the check fails
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 proc setting {name default} {
@@ -10,7 +11,9 @@ proc setting {name default} {
 }
 set placed [setting PLACED build/pkd/5_place.odb]
 set start [setting START build/pkd/2_floorplan.odb]
-source [setting SETTINGS $root/flow/settings.tcl]
+foreach file [setting SETTINGS $root/flow/settings.tcl] {
+    source $file
+}
 set failures 0
 
 proc verdict {ok item text} {
@@ -70,7 +73,10 @@ foreach inst [$start_block getInsts] {
 set core [$start_block getCoreArea]
 set core_area [expr {[$core dx] / $scale * [$core dy] / $scale}]
 set start_utilization [expr {$cells / ($core_area - $keepout)}]
-verdict [expr {abs($start_utilization - $target_utilization) <= 0.01}] start/utilization \
+if {![info exists utilization_tolerance]} {
+    set utilization_tolerance 0.01
+}
+verdict [expr {abs($start_utilization - $target_utilization) <= $utilization_tolerance}] start/utilization \
     [format "%.1f%% of the area left by SRAMs and halos" [expr {100 * $start_utilization}]]
 
 # placed design
@@ -501,10 +507,14 @@ verdict [expr {![llength $chained_spares]}] spares/chains "[llength $chained_spa
 # The fences and their members are the ones that global placement saved in the database. A build without fences
 # (UNIT_FENCES=0, the default) has none of these items, and the check says so.
 set target_entry_span 700.0
-set plan {
-    list_fence {u_list.*} {u_list.u_queue.*}
-    interp_fence {u_interp.* u_list.u_queue.*} {}
-    ingress_fence {u_map_writer.* u_coord_ingress.*} {*u_write_buffer*}
+if {[info exists unit_plan_fences]} {
+    set plan $unit_plan_fences
+} else {
+    set plan {
+        list_fence {u_list.*} {u_list.u_queue.*}
+        interp_fence {u_interp.* u_list.u_queue.*} {}
+        ingress_fence {u_map_writer.* u_coord_ingress.*} {*u_write_buffer*}
+    }
 }
 set seeds {}
 foreach inst [$block getInsts] {

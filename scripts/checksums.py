@@ -8,7 +8,7 @@ import struct
 import sys
 from pathlib import Path
 
-LEVELS = ("pkd", "pkd_pair", "pkd_eco1", "pkd_pair_eco1")
+LEVELS = ("pkd", "pkd_pair", "pkd_eco1", "pkd_pair_eco1", "pkd_f140", "pkd_pair_f140")
 SUMMED = {"odb", "def", "v", "spef", "gds"}
 VIEW_KINDS = {"v", "lef", "lib", "spef", "sdc", "gds"}
 KIND_ORDER = ("odb", "def", "v", "lef", "lib", "spef", "sdc", "gds")

@@ -8,7 +8,7 @@ set core_size {1830.24 1145.34}
 # The list, with its control and the key compare, is one block on the chain column between the chain gaps, so no
 # entry and no enable spans the band. The block is sized from its cells' area at list_fill and runs across the band
 # between the strips along the SRAM halos.
-set list_fill 0.58
+set list_fill 0.50
 # The block's west edge stands this far west of the chain column, so that most of it lies east of the column
 # and the band west of it keeps room for the ingress, crossbar, peak test, interpolator and queue.
 set list_chain_offset 60.0
