@@ -13,7 +13,9 @@ patch ``eco/notch.patch``, the ECO plan and the first ECO script on the routed d
 review of the plan of the 140 MHz grade ``pkd_f140``, and F1 and F2 from a reading of the grade's RTL patches
 ``f140/rtl.patch`` and ``f140/interp.patch`` by a reviewer with no part in them, who compared the grade's ports edge
 by edge with ``pkd_eco1`` under reset in mid-traffic, long back-pressure on the chain, frame switches and stress cases
-of its own. The chain-out slice's change in ``f140/rtl.patch`` came after that reading and was not part of it.
+of its own. The chain-out slice's change and the compare per bank came after that reading, and F3 to F5 come from a
+second reviewer's reading of those two changes, with an unbounded proof of the chain-out slice against release 1.3's,
+a bounded check of the list at four entries and 224 simulations compared port by port (scratch work, not kept here).
 
 Bench runs are named by their ``+test`` value in ``designs/pkd.json``, or in ``designs/pkd_eco1.json`` and
 ``designs/pkd_f140.json`` for the revision and the grade.
@@ -284,3 +286,29 @@ Bench runs are named by their ``+test`` value in ``designs/pkd.json``, or in ``d
      - low
      - One latency table for the finished grade, and each patch described with the files it changes.
      - ``make f140_function``
+   * - F3
+     - The chain-out change took ``chain_out_ready`` off the spare entry's 48 data enables, but no timing run of that
+       RTL was there to show it, and the trial's named endpoint ``spare_frame[0]`` still loads on ``take`` while the
+       port is held. ``chain_out_ready`` still reaches 60 flops, 53 of them the port registers that a held output
+       needs.
+     - medium
+     - The grade's placement and global route time the change: the chain-out group meets by 0.017 ns placed and by
+       0.011 ns at global route, its worst path now ending at a port register. Loading ``spare_last`` and
+       ``spare_frame`` while the spare is empty too, which the second reviewer proved equal at the ports, is kept in
+       reserve.
+     - ``runs/f140_flow.rst``, sign-off's setup at slow
+   * - F4
+     - With ``scan_en`` high in an RTL simulation every entry's gate is open, and the banks now load their own
+       compare's result where they loaded the other bank's, so the RTL of the grade and of ``pkd_eco1`` hold different
+       values after two such cycles.
+     - low
+     - None needed: in shift the flops take ``scan_in``, and capture runs with ``scan_en`` low, where both agree. No
+       bench of the project drives ``scan_en`` high in RTL.
+     - ``make REVISION=f140 scan_shift`` on the netlist
+   * - F5
+     - The spare entry's data now follows ``dn_data`` in every cycle the spare is empty, which adds data toggles to
+       48 flops while a bank drains.
+     - low
+     - Kept, since ``dn_data`` changes only during a drain and at bank 0's head. Loading on ``take`` alone would give
+       the same ports. The grade's sign-off power includes the toggles.
+     - ``power`` of ``pkd_f140``

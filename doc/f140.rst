@@ -253,3 +253,121 @@ clocked only when a token enters their stage.
 The stage costs one cycle. An entry lands in its list bank at cycle 16 instead of 15, and the bench's
 ``latency_cycles`` of the workload run is 15. The throughput figures stay at 1.000 idle and 0.939 loaded cells per
 cycle.
+
+Floorplan
+---------
+
+The grade keeps release 1.3's outline (1,845.60 x 1,160.46 um), its SRAM rows, pins and TopMetal1 supply pins.
+``f140/flow/floorplan.tcl`` is release 1.3's floorplan script with the core held at release 1.3's 1,830.24 x 1,145.34
+um instead of sized from the cell area. The grade has 2.5% more cell area at the start of placement (722,607 against
+704,617 um2), so it starts at 53.1% of the area left by the SRAMs and halos instead of 51.9%.
+
+In release 1.3 the list's entries spread over the whole band, since the placer pulls each entry's registers toward
+the pins and units that it talks to. The widest entry's registers spanned 1,803 um and the mean entry 1,599 um, so
+each insertion crossed the band twice, once to broadcast the candidate and once for the compare results. In the grade
+the list (both banks, the list control and the compare, without the result queue) is one exclusive fence
+(``f140/flow/list_plan.tcl``). It runs across the band between the strips along the SRAM halos, which stay free for
+the cells that drive the SRAM pins, and its width comes from the list's cell area at a fill of 0.50. Its west edge
+stands 60 um west of the chain column, so the block lies between the chain gaps and east of them, and the band west
+of it holds the ingress, the crossbar, the peak test, the interpolator and the result queue, which feeds the list
+from the west. The chain slices stay outside the fence, in the gaps.
+
+Three things did not work and are kept out of the flow. A fence centred on the chain column split the west units
+from the east banks, so the gather's paths to banks 2, 3, 6 and 7 crossed the block. The detailed placer failed to
+legalize the fence (DPL-0017) with the chain slices inside it. And at a fill of 0.58, with the placer's
+timing-driven buffers kept, global placement diverged (GPL-0307) or left the list's broadcasts as strings of
+``sg13g2_buf_1`` that repair did not undo, while without those buffers the repair after placement left the divider
+and the gather 0.5 to 3.5 ns short. At a fill of 0.50 with the buffers kept, every group meets after placement but
+the SRAM read, which waits for the tree's early SRAM clock (``runs/f140_flow.rst``).
+
+``scripts/list_nets.tcl`` measures the list on a database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.3, routed
+     - ``pkd_f140``, placed
+   * - bounding box of the list's registers and gates
+     - 1,778 x 401 um (x 52.8 to 1,831.2 um)
+     - 800 x 662 um (x 862.6 to 1,662.2 um)
+   * - widest entry, span of its registers
+     - 1,803 um
+     - 519 um
+   * - mean entry
+     - 1,599 um
+     - 433 um
+   * - longest entry enable (net at a clock gate's ``GATE``)
+     - 29.9 um
+     - 62.0 um (``pick_valid`` at the insertion register's gate)
+   * - longest broadcast from a list register, buffers included
+     - 510 um (``local_insert``)
+     - 1,084 um (a candidate bit from ``insert_data`` to both banks)
+
+Release 1.3's candidate reached the banks from the result queue's head through a mux, so no list register drives it
+and it is not in its row. ``make REVISION=f140 check_floorplan`` holds the fence's cells inside it and each entry's
+registers within 700 um.
+
+Clock tree
+----------
+
+The grade's tree (``f140/flow/cts.tcl``) is release 1.3's with three steps added after the tree builder, and it is
+held to the same 2.7 ns of insertion and 0.6 ns of skew over every register and SRAM.
+
+Free-running registers and gated groups. The builder hangs the clock gates on the tree of ``clk`` and the
+free-running registers on a tree of their own behind latency buffers, which it adds until the free-running registers
+arrive with the gated groups, whose registers sit behind their gate and its own small tree. In release 1.3 those 57
+buffers took 1.16 mW. The grade needs them too. In the trial's tree the seven ahead of the registers' tree alone
+delayed every free-running register by 0.7 ns, so without them those registers would arrive well before the gated
+ones, and with the SRAM clocks 0.45 ns ahead of the read registers the 0.6 ns of skew would not hold. The builder put in 107 of them for the grade, whose gated groups are larger (the interpolator's new stage and
+the insertion register).
+
+SRAMs. The read needs each SRAM clock pin at least 0.3 ns ahead of its read registers with the derates in
+(*Bharani-PKD architecture*, Speed grade f140). So the read registers are clocked late: each of their leaves gets
+``sg13g2_buf_1`` ahead of it until its registers arrive within 0.05 ns of the latest register. Then each SRAM clock
+pin is moved up its own branch to about 0.45 ns before its earliest read register, and no earlier than the skew limit
+less 0.1 ns before the latest register. The tree check measures the lead as the read path's setup check sees it, the
+read register's early clock plus the common path's credit less the SRAM's late clock, and holds it to 0.3 ns and the
+SRAM clock transition to 0.19 ns (``make REVISION=f140 check_clock_tree``, items ``sram/bankN``). The read registers
+stay at the ``A_DOUT`` pins, one register on each output, as in release 1.3.
+
+Chain port registers. The chain budgets count from the mean register arrival, so the chain slices' registers should
+arrive at it. In release 1.3 their clocks spread over 0.244 ns after the tree: the builder hung one chain-in register
+(``up_data[39]``) on a branch net of the registers' tree, above the leaves, 0.13 ns before the others, and one leaf of
+chain-in registers came 0.06 ns late. Without those two the slice registers spread over 0.056 ns. The grade's tree
+moves a slice register found on a branch net to a nearby leaf with room, and puts buffers ahead of a slice leaf that
+arrives more than 0.06 ns before the mean.
+
+After the tree (``build/pkd_f140/7_cts.rpt``, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.3
+     - ``pkd_f140``
+   * - insertion, latest register
+     - 1.808 ns
+     - 1.991 ns
+   * - skew over registers and SRAMs
+     - 0.497 ns
+     - 0.589 ns
+   * - SRAM clock lead over its read registers, derates in, by bank 0 to 7
+     - 0.279, 0.280, 0.300, 0.275, 0.283, 0.180, 0.278, 0.276 ns
+     - 0.417, 0.378, 0.311, 0.398, 0.423, 0.399, 0.366, 0.317 ns
+   * - SRAM clock transition
+     - 0.034 to 0.041 ns
+     - 0.034 to 0.042 ns
+   * - chain slice registers, spread
+     - 0.244 ns
+     - 0.291 ns
+   * - latency buffers of the builder, and the grade's own
+     - 57
+     - 107, and 104 on the read registers' leaves and 6 on the slices'
+
+The slices still spread over 0.291 ns for the same reason as in release 1.3: the builder hung ``u_chain_in.up_data[13]``
+on a branch net, 0.15 ns before the rest, and no leaf within 150 um had room for it. Without it they spread over
+0.144 ns. The skew of 0.589 ns leaves 11 ps, and its earliest sink is ``u_list.insert_valid``, which the early
+register step moved 0.2 ns up the tree.
