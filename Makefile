@@ -89,6 +89,8 @@ ifeq ($(REVISION),f140)
 stage_tcl = $(or $(wildcard f140/flow/$(1).tcl),flow/$(1).tcl)
 OPENROAD_SCRIPTS += f140/flow/common.tcl f140/flow/settings.tcl
 GLOBAL_PLACE_EXTRA := f140/flow/list_plan.tcl
+# The grade's stages that legalize after repair bring the fence members back inside first.
+LEGALIZE_TCL := f140/flow/legalize.tcl
 # The grade's SRAM read needs its clock pins early with the derates in, and short clock edges.
 TREE_LIMITS := SRAM_LEAD=0.3 SRAM_MAX_SLEW=0.19
 TREE_FAULT_ITEMS := insertion skew sram/bank0
@@ -173,7 +175,7 @@ $(B)/8_repair.key: $(B)/7_cts.key $(call stage_tcl,repair) $(OPENROAD_SCRIPTS) F
 $(B)/8_repair.odb: $(B)/8_repair.key | $(B)/7_cts.rpt
 	$(call stage,8_repair,$(OPENROAD) $(call stage_tcl,repair))
 
-$(B)/9_groute.key: $(B)/8_repair.key $(call stage_tcl,global_route) $(OPENROAD_SCRIPTS) FORCE
+$(B)/9_groute.key: $(B)/8_repair.key $(call stage_tcl,global_route) $(LEGALIZE_TCL) $(OPENROAD_SCRIPTS) FORCE
 	$(call key,$(filter-out FORCE,$^),threads=$(THREADS))
 $(B)/9_groute.odb: $(B)/9_groute.key | $(B)/8_repair.odb
 	$(call stage,9_groute,$(OPENROAD) $(call stage_tcl,global_route))
@@ -184,14 +186,14 @@ $(B)/10_route.odb: $(B)/10_route.key | $(B)/9_groute.odb
 	$(call stage,10_route,$(OPENROAD) $(call stage_tcl,route))
 
 # The ECO round always runs on the routed database, whether or not it finds anything to repair.
-$(B)/11_eco.key: $(B)/10_route.key $(call stage_tcl,eco) $(OPENROAD_SCRIPTS) FORCE
+$(B)/11_eco.key: $(B)/10_route.key $(call stage_tcl,eco) $(LEGALIZE_TCL) $(OPENROAD_SCRIPTS) FORCE
 	$(call key,$(filter-out FORCE,$^),threads=$(THREADS))
 $(B)/11_eco.odb: $(B)/11_eco.key | $(B)/10_route.odb
 	$(call stage,11_eco,ECO_FROM=10_route ECO_TO=11_eco $(OPENROAD) $(call stage_tcl,eco))
 
 # A second round repairs on the first round's own extraction, since rerouting the nets that the first round touched
 # can move its worst path by tens of picoseconds.
-$(B)/12_eco.key: $(B)/11_eco.key $(call stage_tcl,eco) $(OPENROAD_SCRIPTS) FORCE
+$(B)/12_eco.key: $(B)/11_eco.key $(call stage_tcl,eco) $(LEGALIZE_TCL) $(OPENROAD_SCRIPTS) FORCE
 	$(call key,$(filter-out FORCE,$^),threads=$(THREADS))
 $(B)/12_eco.odb: $(B)/12_eco.key | $(B)/11_eco.odb
 	$(call stage,12_eco,ECO_FROM=11_eco ECO_TO=12_eco $(OPENROAD) $(call stage_tcl,eco))
@@ -247,22 +249,30 @@ image_routed:
 	STAGE=final IMAGE=runs/pkd_routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(B)/image_routed.log 2>&1
 	$(PYTHON) flow/png_levels.py runs/pkd_routed.png
 
-# Units in colour, with their table, from the routed or the placed database as it stands
+# Units in colour, with their table, from the routed or the placed database as it stands. The grade's pictures are
+# runs/f140_units.png and runs/f140_placed.png.
+ifeq ($(REVISION),f140)
+UNITS_PICTURE := runs/f140_units.png
+UNITS_PICTURE_PLACED := runs/f140_placed.png
+else
+UNITS_PICTURE := runs/pkd_units.png
+UNITS_PICTURE_PLACED := runs/pkd_units_placed.png
+endif
 .PHONY: image_units image_units_placed
 image_units:
 	@mkdir -p $(B)
 	DB=$(B)/final.odb OUT=$(B)/units $(OPENROAD) scripts/unit_dump.tcl > $(B)/unit_dump.log 2>&1 \
 		|| { tail -5 $(B)/unit_dump.log; exit 1; }
 	$(PYTHON) scripts/unit_table.py $(B)/units --label $(B)/final.odb --json $(B)/units/units.json | tee $(B)/units/units.txt
-	$(PYTHON) scripts/unit_picture.py $(B)/units runs/pkd_units.png --title "pkd, routed"
+	$(PYTHON) scripts/unit_picture.py $(B)/units $(UNITS_PICTURE) --title "$(SIGNOFF_NAME), routed"
 
 image_units_placed:
 	@mkdir -p $(B)
 	DB=$(B)/5_place.odb OUT=$(B)/units_placed $(OPENROAD) scripts/unit_dump.tcl > $(B)/unit_dump_placed.log 2>&1 \
 		|| { tail -5 $(B)/unit_dump_placed.log; exit 1; }
 	$(PYTHON) scripts/unit_table.py $(B)/units_placed --label $(B)/5_place.odb | tee $(B)/units_placed/units.txt
-	$(PYTHON) scripts/unit_picture.py $(B)/units_placed runs/pkd_units_placed.png \
-		--title "pkd, placed"
+	$(PYTHON) scripts/unit_picture.py $(B)/units_placed $(UNITS_PICTURE_PLACED) \
+		--title "$(SIGNOFF_NAME), placed"
 
 # ---------------------------------------------------------------------------
 # simulation, the project's own checks and CI
