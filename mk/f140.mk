@@ -71,3 +71,46 @@ f140_energy_fault:
 f140_flow_ci:
 	$(MAKE) --no-print-directory REVISION=f140 global_place
 	$(SIGNOFF) run signoff/pkd_f140.toml --early build/pkd_f140/4_global_place.odb --out build/signoff_early_f140
+
+# The grade fits release 1.3's slot: its committed abstract has release 1.3's size, pins, pin shapes and supply
+# pins (scripts/compare_abstracts.py; antenna figures and obstructions may differ).
+.PHONY: f140_abstract f140_abstract_fault
+f140_abstract:
+	$(PYTHON) scripts/compare_abstracts.py views/pkd.lef views_f140/pkd.lef
+
+# The same comparison against a copy with one signal pin moved by a track and one VDD strap cut short must fail on
+# both.
+f140_abstract_fault:
+	@mkdir -p build/f140_abstract
+	$(PYTHON) scripts/spoil_abstract.py views_f140/pkd.lef build/f140_abstract/spoiled.lef
+	@if $(PYTHON) scripts/compare_abstracts.py views/pkd.lef build/f140_abstract/spoiled.lef \
+		> build/f140_abstract/fault.log; then echo "compare_abstracts passed a spoiled abstract"; exit 1; fi
+	@grep FAIL build/f140_abstract/fault.log
+	@grep -q "^FAIL  pins/shapes  2 differ: VDD chain_in_valid" build/f140_abstract/fault.log \
+		|| { echo "no failure of chain_in_valid and VDD"; exit 1; }
+	@grep -q "^FAIL  pins/supply" build/f140_abstract/fault.log || { echo "no failure of the supply pins"; exit 1; }
+	@echo "compare_abstracts fails on the spoiled abstract, as it should"
+
+# Worst slack by group, release 1.3 against the grade, on the routed databases and sign-off's parasitics of the
+# last whole runs (build/signoff/pkd and build/signoff/pkd_f140): setup and hold at the slow and the fast corner in
+# both modes. The tables go to build/f140_groups/MODE_CHECK.rst for the release record.
+.PHONY: f140_groups
+GROUP_SPEF_slow := slow_1p08V_125C.spef
+GROUP_SPEF_fast := fast_1p32V_m40C.spef
+GROUP_RUNS := $(foreach level,pkd pkd_f140,$(foreach mode,func shift,$(foreach check,setup hold,\
+	$(foreach corner,slow fast,$(level):$(mode):$(check):$(corner)))))
+f140_groups:
+	@mkdir -p build/f140_groups
+	@for run in $(GROUP_RUNS); do echo $$run; done | xargs -P 4 -I RUN bash -c 'IFS=: read level mode check corner <<< RUN; \
+		sdc=constraints/$$([ $$level = pkd ] && echo pkd || echo pkd_f140).sdc; \
+		spef=build/signoff/$$level/parasitics/$$([ $$corner = slow ] && echo $(GROUP_SPEF_slow) || echo $(GROUP_SPEF_fast)); \
+		test -f $$spef || { echo "f140_groups: no $$spef"; exit 255; }; \
+		DB=build/$$level/final.odb SDC=$$sdc SPEF=$$spef MODE=$$mode CHECK=$$check CORNER=$$corner PROPAGATED=1 \
+		OUT=build/f140_groups/$${level}_$${mode}_$${check}_$${corner} $(OPENROAD) scripts/slack_groups.tcl \
+		> build/f140_groups/$${level}_$${mode}_$${check}_$${corner}.log 2>&1 \
+		|| { tail -3 build/f140_groups/$${level}_$${mode}_$${check}_$${corner}.log; exit 255; }'
+	for mode in func shift; do for check in setup hold; do \
+		$(PYTHON) scripts/group_table.py $(foreach corner,slow fast,"release 1.3, $(corner)=build/f140_groups/pkd_$${mode}_$${check}_$(corner).tsv" \
+		"pkd_f140, $(corner)=build/f140_groups/pkd_f140_$${mode}_$${check}_$(corner).tsv") \
+		> build/f140_groups/$${mode}_$${check}.rst || exit 1; done; done
+	@echo "tables in build/f140_groups/{func,shift}_{setup,hold}.rst"

@@ -1,16 +1,22 @@
-# Setup slack of pkd by group of paths, for the grade's trial and its before-and-after tables
+# Setup or hold slack of pkd by group of paths, for the grade's trial and its before-and-after tables
 #
 #   DB=build/pkd_f140_trial/5_place.odb SDC=constraints/pkd_f140.sdc MODE=func CORNER=slow OUT=build/x/groups \
 #   openroad -no_init -exit scripts/slack_groups.tcl
 #
 # SPEF, when set, names an extraction for the corner; without it the placed wires are estimated. PROPAGATED=1
-# times a built tree. OUT.tsv gets group, endpoints, failing endpoints, worst slack, TNS and the worst of the
+# times a built tree. CHECK=hold gives hold slack in place of setup. OUT.tsv gets group, endpoints, failing endpoints, worst slack, TNS and the worst of the
 # group's own paths, OUT.paths the worst path of each group in full. Each endpoint goes to the group of its own
 # worst path.
 source [file join [file dirname [info script]] .. flow common.tcl]
 set ::clock_tree_built [expr {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)}]
 set ::env(SIGNOFF_MODE) $::env(MODE)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : "setup"}]
+switch -- $check {
+    setup { set ::path_delay max }
+    hold { set ::path_delay min }
+    default { error "CHECK=$check: setup or hold" }
+}
 read_views $corner
 read_db $::env(DB)
 source $kit/setRC.tcl
@@ -73,9 +79,9 @@ proc path_group {start end} {
 }
 
 # worst path of every endpoint
-set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+set paths [find_timing_paths -path_delay $::path_delay -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
 if {![llength $paths]} {
-    error "no setup paths found"
+    error "no $check paths found"
 }
 foreach group $groups {
     set count($group) 0
@@ -104,7 +110,7 @@ foreach path $paths {
 proc own_worst {args} {
     set slacks {}
     foreach query $args {
-        foreach path [find_timing_paths -path_delay max {*}$query -group_path_count 1 -sort_by_slack] {
+        foreach path [find_timing_paths -path_delay $::path_delay {*}$query -group_path_count 1 -sort_by_slack] {
             lappend slacks [get_property $path slack]
         }
     }
@@ -144,7 +150,7 @@ foreach group $groups {
     set report [open $::env(OUT).paths a]
     puts $report "== $group"
     close $report
-    report_checks -path_delay max -from $worst_start($group) -to $worst_end($group) \
+    report_checks -path_delay $::path_delay -from $worst_start($group) -to $worst_end($group) \
         -fields {slew cap fanout} -digits 3 -format full_clock_expanded -no_line_splits >> $::env(OUT).paths
 }
-puts "GROUPS WRITTEN [llength $paths] endpoints"
+puts "GROUPS WRITTEN [llength $paths] endpoints, $check, $::env(MODE), $corner"
