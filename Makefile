@@ -170,7 +170,7 @@ check_clock_tree_fault: $(B)/7_cts.odb
 		grep -q "^FAIL  $$item " $(B)/check_clock_tree_fault.log || { echo "no failure of $$item"; exit 1; }; done
 	@echo "check_clock_tree fails on the spoiled tree, as it should"
 
-$(B)/8_repair.key: $(B)/7_cts.key $(call stage_tcl,repair) $(OPENROAD_SCRIPTS) FORCE
+$(B)/8_repair.key: $(B)/7_cts.key $(call stage_tcl,repair) $(LEGALIZE_TCL) $(OPENROAD_SCRIPTS) FORCE
 	$(call key,$(filter-out FORCE,$^),threads=$(THREADS))
 $(B)/8_repair.odb: $(B)/8_repair.key | $(B)/7_cts.rpt
 	$(call stage,8_repair,$(OPENROAD) $(call stage_tcl,repair))

@@ -124,3 +124,46 @@ cell inside the fence and the widest entry's registers within 442 um (limit 700 
 is below, and ``doc/f140.rst`` (Floorplan) gives the list's extent against release 1.3's.
 
 .. image:: f140_placed.png
+
+``make REVISION=f140 image_units_placed`` draws this picture from ``build/pkd_f140/5_place.odb``.
+
+Legalization around the fence
+-----------------------------
+
+The first whole run from an empty ``build/`` (a clean clone of commit 4ae1223, ``make signoff RECORD=1 RELEASE=1``,
+started at 06:18 UTC on 24 December) built the grade to its clock tree and repair with the same figures as the
+working build before it: 1.991 ns of insertion, 0.589 ns of skew and +0.075 ns of setup after repair. Its global
+route then stopped in the detailed placer with DPL-0017 on the list flop ``u_list.g_bank[1].u_bank.g_entry[12].value[15]``,
+twice in a row, and again on a copy at four threads. The flop was not the cause. ``check_placement`` on the database
+that the repair left named one region failure: ``_34294_``, a NOR gate of the list that the tree's legalization had
+put against the fence's west edge, flipped (R180). The repair sized it up from ``sg13g2_nor2_1`` to ``sg13g2_nor2_2``,
+and a flipped cell grows from its east edge, so its origin moved one site west, out of the fence. The detailed placer
+could not bring it back: it fell back to placing the whole fence from its edges, and failed there. An earlier build
+of the same scripts, whose repair had the same figures, had passed this stage. Why its global route left the gate
+inside was not traced.
+
+With members brought back inside the fence before each legalization, that build routed and its ECO rounds closed
+setup (+0.150 ns) and hold (+0.050 ns at fast). The tree check on its routed database, extracted, then failed on
+skew, and the test top failed its own tree check:
+
+.. code-block:: text
+
+   register           7219 pins, 1.599 to 2.342 ns, mean 2.003 ns
+   FAIL  skew               0.742 ns, from u_list.insert_valid$_DFF_PN0_/CLK at 1.599 ns (limit 0.60 ns)
+   slow  insertion to pkd's latest register: 2.830 ns (at most 2.700)
+
+After the tree the mean register arrival had been 1.744 ns. Tracing the latest register's clock path on both
+databases put 0.19 ns of the difference at the root: the net from the ``clk`` pin to the port buffer. The port
+buffer ``clk_port_buffer23756`` stood at x = 7.7 um after the tree and at x = 862.6 um, the fence's west edge, after
+repair. ``join_groups`` gives a cell to a fence when all of its loads are members, and the tree's root qualified from
+the fence inwards: ``clkbuf_regs_0_clk`` and ``clkbuf_0_clk`` stand inside the fence, so the six latency buffers that
+the tree builder had spread from the pin towards them (``delaybuf_101_clk`` to ``delaybuf_106_clk``, about 130 um
+apart) joined, and then the port buffer. The detailed placer piled all seven at the fence's edge, which left an
+unbuffered wire of 855 um from the pin. Release 1.3 has no fence, so it never met this.
+
+The grade's repair, global route and ECO stages (``f140/flow/repair.tcl``, ``global_route.tcl`` and ``eco.tcl``) are
+release 1.3's with two steps ahead of each legalization (``f140/flow/legalize.tcl``). A member that drives a clock
+net and stands outside its fence leaves the group and stays where the tree builder put it, and every other member
+that reaches out of its fence is moved back in by its overhang. At repair the first step took out the seven root
+cells and the second moved nothing. The clock tree's own legalization is left as it was, since no tree cell outside
+the fence joins it there.

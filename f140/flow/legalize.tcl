@@ -38,10 +38,45 @@ proc fence_edges {} {
     return $moved
 }
 
-# Every detailed_placement of the stage that sources this file first brings the fence members inside.
+# join_groups gives a cell to a fence when all its loads are members, and the tree's root buffers qualify once the
+# buffers that they drive stand in the fence. At repair the clock port buffer and the six latency buffers that the
+# tree builder had spread from the clk pin towards the fence joined it that way, and the detailed placer piled them
+# at the fence's west edge, 855 um from the pin. So a member that drives a clock net and stands outside the fence
+# leaves the group, and stays where the tree builder put it.
+proc release_clock_cells {} {
+    set released 0
+    foreach region [[ord::get_db_block] getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        if {$box eq ""} continue
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                set bbox [$inst getBBox]
+                if {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax]
+                    && [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]} continue
+                set clock 0
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                        set clock 1
+                    }
+                }
+                if {$clock} {
+                    $group removeInst $inst
+                    $region removeInst $inst
+                    incr released
+                }
+            }
+        }
+    }
+    return $released
+}
+
+# Every detailed_placement of the stage that sources this file first lets the tree's cells out of the fences and
+# brings the other members inside.
 if {![llength [info commands ::f140_detailed_placement]]} {
     rename detailed_placement ::f140_detailed_placement
     proc detailed_placement {args} {
+        puts "clock tree cells outside a fence taken out of its group: [release_clock_cells]"
         puts "fence members moved back inside their fence: [fence_edges]"
         ::f140_detailed_placement {*}$args
     }
