@@ -160,6 +160,12 @@ $(B)/7_cts.rpt: $(B)/7_cts.odb scripts/check_clock_tree.tcl
 
 check_clock_tree: $(B)/7_cts.rpt
 
+# The same limits on the routed database, extracted, as sign-off sees the tree
+.PHONY: check_clock_tree_final
+check_clock_tree_final: $(B)/final.odb
+	TREE=$(B)/final.odb $(TREE_LIMITS) $(OPENROAD) scripts/check_clock_tree.tcl > $(B)/final_tree_check.log 2>&1; \
+		status=$$?; grep -E "^(PASS|FAIL|  )" $(B)/final_tree_check.log | tee $(B)/final_tree.rpt; exit $$status
+
 # The same check on a tree spoiled in memory (three delay cells ahead of one register's clock pin and one ahead of
 # bank 0's SRAM clock pin) must fail.
 check_clock_tree_fault: $(B)/7_cts.odb

@@ -16,7 +16,7 @@ base_targets="signoff_pkd check_floorplan check_clock_tree check_port_resets sca
 pair_signoff pair_flat pair_models"
 eco1_targets="eco1_synth eco1_final views check_lef_antenna signoff_pkd scan_shift four_state eco1_mutants eco1_slack pair_signoff
 pair_flat pair_models"
-f140_targets="final views check_floorplan check_clock_tree check_port_resets scan_shift four_state check_lef_antenna
+f140_targets="final views check_floorplan check_clock_tree check_clock_tree_final check_port_resets scan_shift four_state check_lef_antenna
 f140_mutants signoff_pkd pair_signoff pair_flat pair_models"
 
 chain() {
