@@ -371,3 +371,14 @@ The slices still spread over 0.291 ns for the same reason as in release 1.3: the
 on a branch net, 0.15 ns before the rest, and no leaf within 150 um had room for it. Without it they spread over
 0.144 ns. The skew of 0.589 ns leaves 11 ps, and its earliest sink is ``u_list.insert_valid``, which the early
 register step moved 0.2 ns up the tree.
+
+On the routed database (``make REVISION=f140 check_clock_tree_final``, extracted at slow) the tree keeps 2.218 ns of
+insertion and every SRAM lead (0.317 to 0.448 ns by bank, clock edges at most 0.043 ns), but its skew grows to
+0.758 ns, over the 0.6 ns limit. Its ends are the two offsets set on purpose: ``u_list.insert_valid`` at 1.459 ns and
+bank 1's read registers at 2.218 ns. The read registers' branch (a leaf buffer, the bank's capture gate and the delay
+cells) gained 0.17 ns more on the routed wires than the registers' tree did, which the builder's estimate did not
+show. The next tree should keep a reserve for this, use delay steps finer than one ``sg13g2_buf_1`` and clock the
+insertion register less early, since the list loop meets with 0.198 ns to spare. The tree also takes 7.33 mW on the
+workload, over the grade's 6.7 mW goal, most of the excess in the builder's latency buffers (``runs/f140_signoff.rst``,
+Power).
+

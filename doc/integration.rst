@@ -669,3 +669,55 @@ within the release 1.3 run:
    * - fast
      - +0.86% (``hop_data[47]``, hold)
      - 0 of 110
+
+Speed grade pkd_f140
+--------------------
+
+``pkd_f140`` runs at 140 MHz (7.142 ns) with the function of ``pkd_eco1``. Its abstract equals release 1.3's in size,
+pins, pin shapes and supply pins (``make f140_abstract``), so it takes the same slot, straps and feed points, and
+everything above holds for it except what this section gives. All four copies of a chip must be of one grade. Its
+views are in ``views_f140/``. It is not signed off: it misses its power goals, and its tree misses the 0.6 ns skew
+limit (``runs/f140_signoff.rst``). The figures below are from that record, on the flow of commit e2f357f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3 and ``pkd_eco1``
+     - ``pkd_f140``
+   * - clock in ``func``
+     - 120 MHz
+     - 140 MHz
+   * - ``latency_cycles`` (*Bharani-PKD interface*, Latency and cycle timing by level)
+     - 14
+     - 15
+   * - port budgets to the outside: chain, map, coordinate
+     - 5.416, 3.750, 4.167 ns
+     - 4.642, 3.214, 3.571 ns
+   * - clock arrival at the registers, mean at slow / typical / fast
+     - 1.818 / 1.169 / 0.803 ns
+     - 1.847 / 1.185 / 0.811 ns
+   * - latest register at slow
+     - 1.950 ns
+     - 2.218 ns
+   * - power on the workload at typical, sign-off / SRAMs counted
+     - 12.71 / 15.61 mW
+     - 16.51 / 19.91 mW
+   * - supply current, counted
+     - 13.01 mA
+     - 16.6 mA
+   * - static drop, sign-off / at the counted current (estimate)
+     - VDD 0.812 / 1.00 mV, VSS 0.566 / 0.70 mV
+     - VDD 1.23 / 1.48 mV, VSS 0.896 / 1.08 mV
+   * - worst hop slack in flat timing, setup at slow / hold at fast
+     - 4.791 / 0.415 ns
+     - 4.001 / 0.391 ns
+   * - scan chains
+     - 877 to 879 flops
+     - 902 and 903 flops, 7,219 flops in all
+
+The grade clocks the read registers of each bank late and its SRAM clock early, by 0.32 to 0.45 ns with the derates
+in, so its latest register lies 0.37 ns after the mean. The chip's own insertion budget must allow for it: on the test
+top, whose tree adds 0.66 ns, the latest register is reached after 2.82 ns at slow. The scan chains differ from release
+1.3's, so the grade needs test patterns of its own. The models agree with flat timing within 0.78% on every hop at
+every corner, as ``make REVISION=f140 pair_models`` found.

@@ -191,6 +191,42 @@ DRC the detailed router's markers.
      - 0
      - 0
      - 872,910
+   * - grade ``pkd_f140``, trial of the starting RTL at 140 MHz on release 1.3's flow (:doc:`f140_trial`)
+     - bfb56e0 with ``eco/notch.patch``
+     - repair after the tree
+     - -0.307 (list loop)
+     - -88.96 (sum of the groups)
+     - not timed
+     - not run
+     - not run
+     - 795,845 (placed)
+   * - grade ``pkd_f140``, clean clone of 4ae1223 (:doc:`f140_flow`)
+     - b53751d, the grade's patches
+     - global route, stopped by DPL-0017
+     - -0.286 (before repair)
+     - -5.12
+     - -0.089
+     - not reached
+     - not reached
+     - 877,188
+   * - grade ``pkd_f140``, flow e1f3b62, clock root in the fence (:doc:`f140_flow`)
+     - b53751d
+     - ECO rounds; tree skew 0.742 ns
+     - +0.150
+     - 0
+     - 0.050
+     - 0
+     - 0
+     - 880,784
+   * - grade ``pkd_f140``, flow e2f357f (:doc:`f140_signoff`)
+     - b53751d
+     - sign-off, ``SIGNOFF FAIL`` on its power goals; tree skew 0.758 ns
+     - +0.096
+     - 0
+     - 0.050
+     - 0
+     - 0
+     - 881,200
 
 Runs of pkd_pair
 ----------------
@@ -255,6 +291,12 @@ the record gives.
      - +0.261
      - +0.101
      - 0
+   * - grade's test top ``pkd_pair_f140`` (:doc:`f140_signoff`)
+     - ``pkd_f140`` of flow e2f357f
+     - ``SIGNOFF FAIL``, 28 passed, ``levels`` failed; its tree check misses insertion (2.819 ns)
+     - +0.059
+     - +0.148
+     - 0
 
 RTL freeze is declared at the RTL of commit 7579c5f: the passing sign-off run of ``pkd`` calls for no RTL change. From
 then on an RTL change needs a reason from a report, a review row or a failing test.
@@ -262,4 +304,6 @@ then on an RTL change needs a reason from a report, a review row or a failing te
 ``pkd_placed.png`` is the layout of the last placed run, written by ``make image``; ``pkd_routed.png`` that of the
 passing routed run of release 1.1, written by ``make image_routed``. ``pkd_units.png`` is the routed layout of
 release 1.3 with its units in colour, written by ``make image_units``, and ``pkd_eco1_routed.png`` the routed
-``pkd_eco1`` with the ECO's nets and spares marked, written by ``make eco1_image``.
+``pkd_eco1`` with the ECO's nets and spares marked, written by ``make eco1_image``. ``f140_placed.png`` and
+``f140_units.png`` are the placed and the routed grade with its units in colour, written by ``make REVISION=f140
+image_units_placed`` and ``image_units``.

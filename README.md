@@ -16,8 +16,10 @@ each SRAM row. The list covers half of the band, and its entries stretch across 
 
 ## Targets and results
 
-There are two revisions of the macro. Release 1.3 is the design of RTL freeze, and `pkd_eco1` is release 1.3 changed
-in metal alone to add the static-target notch on configuration header bit 5 (*Bharani-PKD interface*, Revisions). The
+There are three levels of the macro. Release 1.3 is the design of RTL freeze, and `pkd_eco1` is release 1.3 changed
+in metal alone to add the static-target notch on configuration header bit 5 (*Bharani-PKD interface*, Revisions).
+`pkd_f140` is a speed grade with the function of `pkd_eco1` at 140 MHz in release 1.3's slot, built from its own RTL
+patches and flow steps (`doc/f140.rst`); its figures are in the second table. The
 placed figures come from a clean clone of commit 8fef36b (RTL of e8a9ea3) run by `.ci/run`, with timing after
 detailed placement, an ideal clock and placement parasitics. The routed, sign-off and model check figures of both
 revisions come from the release 1.4 run ([runs/release_1.4.rst](runs/release_1.4.rst)): `make signoff RECORD=1
@@ -63,7 +65,50 @@ flow adds at placement; the routed cell area includes them. A row names `pkd_eco
 | `pkd_eco1`: function | twelve bench runs, coverage at least release 1.3's, every mutant of the new logic caught | 12 runs in 0.57 s with `notch` in place of `doppler_wrap`; 100% of lines and 99.5% of branches, as release 1.3; 14 of 14 (`make eco1_mutants`), and sign-off's 29 of 30 | `make eco1_function` |
 | test top on the revision, `pkd_pair_eco1` | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`); setup +0.261 ns, hold +0.101 ns, as `pkd_pair`; model check within 0.88% | `make REVISION=eco1 pair_signoff` |
 
+
+The grade's figures come from the working build of 24 December on the flow of commit e2f357f, whose views are
+committed from it (commit d7b1bfa, [runs/f140_signoff.rst](runs/f140_signoff.rst)). Release 1.3's figures beside
+them come from the clean clone of 4ae1223 that ran `make signoff RECORD=1 RELEASE=1` the same morning, whose release
+1.3 and `pkd_eco1` builds equal `runs/checksums.txt`. Timing is at slow in `func` with the same margins as above.
+
+| target | specification | `pkd_f140` | release 1.3 | run |
+|---|---|---|---|---|
+| clock | 140 MHz | 7.142 ns | 8.333 ns | `signoff/pkd_f140.limits.toml` |
+| latency | at most 18 cycles | 15 to the list, 16 to the entry in its bank | 14 | bench `workload` |
+| throughput, idle and loaded | at least 1.0 and 0.5 cells a cycle | 1.000 and 0.939 | 1.000 and 0.939 | bench `workload` |
+| size | about 32,000 cells | 42,023 synthesized cells, 7,219 flops, 201 clock gates | 41,239, 7,022, 199 | sign-off |
+| outline, pins and supply pins | release 1.3's | equal: size, 196 pins, their shapes and the 46 supply shapes | | `make f140_abstract` |
+| setup after placement | at least -0.357 ns | -0.172 ns (SRAM read, ideal clock); list loop +0.543 ns | | [runs/f140_flow.rst](runs/f140_flow.rst) |
+| setup and hold, routed, every mode and corner | at least 0 | +0.096 ns (slow), +0.050 ns (fast) | +0.181 ns, +0.048 ns | sign-off |
+| list loop, routed | meets before the ECO rounds | +0.198 ns after them, and the whole block at +0.148 ns before them | +0.202 ns | `make f140_groups` |
+| SRAM clock lead over the read registers, derates in | at least 0.3 ns, clock edge at most 0.19 ns | 0.317 to 0.448 ns, edge at most 0.043 ns | 0.183 to 0.299 ns | `make REVISION=f140 check_clock_tree_final` |
+| clock tree | at most 2.7 ns insertion, 0.6 ns skew | 2.218 ns, **0.758 ns skew, a miss** | 1.950 ns, 0.529 ns | `make REVISION=f140 check_clock_tree_final` |
+| port registers from the mean arrival | sign-off's 0.5 ns | 0.267 ns | 0.240 ns | sign-off |
+| power on the workload at typical (goal) | at most 16.3 mW | **16.51 mW by sign-off, a miss**; 19.91 mW with the SRAMs counted | 12.71 and 15.61 mW | sign-off, `make sram_energy LEVEL=pkd_f140` |
+| clock power (goal) | at most 6.7 mW | **7.33 mW, a miss** | 5.28 mW | sign-off, [runs/power_breakdown_f140.rst](runs/power_breakdown_f140.rst) |
+| energy per cycle against release 1.3 | at most 1.10 both ways | **1.114 by sign-off, a miss**; 1.093 counted | | `make f140_energy` |
+| static drop | at most 2% | VDD 1.23 mV (0.103%), VSS 0.896 mV (0.075%); 1.48 and 1.08 mV at the counted current (estimate) | 0.812 and 0.566 mV | sign-off |
+| DRC, LVS, antennas, equivalence, crossings, gate-level bench | pass | pass | pass | sign-off |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% and 99.59%; 28 of 30 and 20 of 20; 191 of the changed logic's 191 | 100% and 99.53%; 29 of 30 | sign-off, `make f140_mutants` |
+| scan shift, four-state reset, port resets, floorplan | pass | pass, 902 and 903 flops a chain | pass | `make REVISION=f140 ...` |
+| committed views equal to the rebuild | `rebuilt` | 6 of 6 | 6 of 6 | sign-off |
+| test top `pkd_pair_f140` | SIGNOFF PASS | every check but `levels` (the grade is not signed off); setup +0.059 ns, hold +0.148 ns; **its tree check misses insertion, 2.819 ns against 2.7 ns** | | `make REVISION=f140 pair_signoff` |
+| Liberty views against flat timing | within 3% on every hop | +0.74%, -0.65%, +0.78% at slow, typical and fast | +0.88%, -0.71%, +0.86% | `make REVISION=f140 pair_models` |
+
 ## Status
+
+The 140 MHz grade `pkd_f140` is routed and has its views and test top, but it is not signed off. Sign-off passes
+every check of the grade but its goals: power is 16.51 mW against 16.3 mW and the clock network's 7.33 mW against
+6.7 mW, both by sign-off's figure, because the grade's tree has more and larger latency and delay buffers than
+release 1.3's ([runs/f140_signoff.rst](runs/f140_signoff.rst), Power). Counted with the SRAMs' access energy its
+energy per cycle is 1.093 times release 1.3's and meets its goal. The project's tree check on the routed grade misses
+the 0.6 ns skew limit at 0.758 ns, whose two ends the grade's tree set on purpose (the early insertion register and
+bank 1's late read registers), and the test top's tree check misses its 2.7 ns insertion limit at 2.819 ns. These
+five items stand in `signoff/pending` with their figures and causes. Every timing group meets at 140 MHz, the list
+loop by 0.198 ns, and the grade's abstract equals release 1.3's. The grade was built in the working checkout after a
+clean-clone run of 4ae1223 stopped at its global route on a legalization fault of the fence, since mended
+([runs/f140_flow.rst](runs/f140_flow.rst)). Release 1.5, one clean-clone `make signoff` with all six levels passing,
+is not made.
 
 Release 1.4 is signed off: release 1.3 and its metal revision `pkd_eco1`, each with its test top, from a clean clone
 of the release commit 94227af whose `build/` started empty ([runs/release_1.4.rst](runs/release_1.4.rst)). There
@@ -85,8 +130,9 @@ evaluates the access conditions of their `A_CLK` power from each enable's own pr
 they take 3.27 mW ([runs/sram_energy.rst](runs/sram_energy.rst), `make sram_energy` on the release 1.4 netlists of
 94227af). With that count, release 1.3 takes 15.61 mW and `pkd_eco1` 15.62 mW, and both miss the goal of 14.5 mW by
 about 1.1 mW because of the 2.91 mW of SRAM access energy that sign-off leaves out. The clock's 5.28 mW is the same
-either way. The goal stands, and the power goals of `pkd`, `pkd_eco1` and `pkd_f140` are `tool:` rows in
-`signoff/pending`, with the project's count standing in for the SRAM share. The spare flops are tied off and leave
+either way. The goal stands, and the power goals of `pkd` and `pkd_eco1` are `tool:` rows in `signoff/pending`,
+with the project's count standing in for the SRAM share. The clean-clone run of 4ae1223 on 24 December tried them
+again: signoff 1.6d still gives the SRAMs 0.365 mW, so the rows stay. The spare flops are tied off and leave
 the clock tree and the scan chains, so they cost nothing until an ECO clocks one (the steps are in the integration
 notes, *ECOs*), and the tree's leaf buffers are `sg13g2_buf_4` where they were `sg13g2_buf_16`
 ([runs/clock_power.rst](runs/clock_power.rst)).
@@ -144,9 +190,9 @@ writes, lints the RTL of both revisions, runs the unit benches, runs sign-off's 
 and `mutants` checks on release 1.3 and `lock`, `design` and `bench` on `pkd_eco1` (whose patch must apply to the
 frozen RTL), runs the mutants of the notch logic, runs the flow through detailed placement with the floorplan and
 scan check and the port-reset check (each also seen to fail on a spoiled copy), and runs sign-off's early checks on
-the placed `pkd` and the synthesized `pkd_pair`. It takes about ten minutes on 15 cores. `make signoff` rebuilds
-every level to GDS: `pkd` to its views, and then release 1.3 with its test top and `pkd_eco1` with its own side by
-side (`scripts/signoff_all.sh`), each signed off with the project's own checks. `RECORD=1` writes
+the placed `pkd` and the synthesized `pkd_pair`, with the grade's function, mutants, abstract comparison and flow through global placement. It takes about 20 minutes on 15 cores. `make signoff` rebuilds
+every level to GDS: the grade with its test top as one chain, `pkd` to its views beside it, and then release 1.3
+with its test top and `pkd_eco1` with its own side by side (`scripts/signoff_all.sh`), each signed off with the project's own checks. `RECORD=1` writes
 `runs/signoff.csv`, `RELEASE=1` ends each chain with sign-off's release runs, and it ends with `make checksums` and
 `make host_record`. In the release 1.4 run it took 120 minutes from an empty `build/`. `make signoff_pkd`
 runs the whole sign-off of `pkd` on the routed database, and `mk/pair.mk` holds the test top's stages.
@@ -168,6 +214,9 @@ runs the whole sign-off of `pkd` on the routed database, and `mk/pair.mk` holds 
 | `make REVISION=eco1 TARGET` | a target of `pkd` (views, `signoff_pkd`, `scan_shift`, `pair_signoff`, ...) on the revision, in its own folders |
 | `make eco1_slack`, `make eco1_image` | the before-and-after slack table of the ECO, and `runs/pkd_eco1_routed.png` with its nets and spares |
 | `make host_record` | `runs/host.txt`, the machine's CPU, cores, memory and OS, the tool versions and the flow's thread counts |
+| `make REVISION=f140 TARGET` | a target of `pkd` (`final`, `views`, `signoff_pkd`, `check_clock_tree_final`, `pair_signoff`, `image_units`, ...) on the grade, in `build/pkd_f140/` and `build/pkd_pair_f140/` |
+| `make f140_trial`, `make f140_function`, `make f140_mutants` | the placed trial of the starting RTL at 140 MHz, the grade's bench by sign-off, and the mutants of its changed logic |
+| `make f140_energy`, `make f140_groups`, `make f140_abstract` | the grade's energy per cycle against release 1.3's both ways, the slack tables by group against release 1.3, and its abstract against release 1.3's |
 
 `build/` holds every built file and is not committed. A stage reruns when the content of its inputs changes.
 
@@ -182,6 +231,7 @@ runs the whole sign-off of `pkd` on the routed database, and `mk/pair.mk` holds 
 | `flow/`, `scripts/` | the Yosys and OpenROAD stages and the project's own checks |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, floorplan, integration notes and review |
-| `views/`, `views_eco1/` | the committed hand-off views of release 1.3 and of `pkd_eco1`: abstract, Liberty by corner and SDC by mode (generated) |
+| `views/`, `views_eco1/`, `views_f140/` | the committed hand-off views of release 1.3, `pkd_eco1` and `pkd_f140`: abstract, Liberty by corner and SDC by mode (generated) |
+| `f140/` | the grade `pkd_f140`: its RTL patches and the flow scripts where it differs from release 1.3's |
 | `eco/` | the revision `pkd_eco1`: its RTL patch and the scripts of its metal ECO |
 | `runs/` | the run table and a record of each run that decided something |
