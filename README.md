@@ -114,11 +114,13 @@ Release 1.4 is signed off: release 1.3 and its metal revision `pkd_eco1`, each w
 of the release commit 94227af whose `build/` started empty ([runs/release_1.4.rst](runs/release_1.4.rst)). There
 `make signoff RECORD=1 RELEASE=1` gave SIGNOFF PASS for `pkd` (30 checks; 32 with `--release`), `pkd_pair` (29; 30), `pkd_eco1` (31; 33) and `pkd_pair_eco1` (29; 30). Two release runs of the revision failed at first, one on a fault whose build met the spares' dont-touch and the test top's on `levels` because of it, and passed when run again after the fix (commit 94227af); the revision's base check failed once on a SPEF's size (commit 905dadb). The clone was moved from 79c8f2c to the later commits during the run, before the revision's part began, and nothing that release 1.3 builds from changed ([runs/release_1.4.rst](runs/release_1.4.rst), How it was run). Every other target of `make signoff` passed on both revisions,
 the scan shift, the four-state reset, the new-logic mutants, the slack table and the model check at all three corners
-among them. `signoff/pending` is empty. Every stage file and view of release 1.3's `pkd` in the clone equals that of
+among them. Every stage file and view of release 1.3's `pkd` in the clone equals that of
 the release 1.3 run (`runs/checksums.txt`, checked by `make eco1_base_check` before the ECO; host and tools in
 `runs/host.txt`). RTL freeze stands at the RTL of commit 7579c5f: the revision's RTL is `eco/notch.patch` on a copy.
 The outline is fixed at 1,845.60 x 1,160.46 um. Releases 1.3 (commit ba968a3), 1.2 (186a7da) and 1.1 (0b795b8) stay
-buildable from their commits.
+buildable from their commits. A clean clone of 4ae1223 on 24 December, from an empty `build/`, signed off release 1.3,
+`pkd_eco1` and both test tops again, with their release runs, and every one of their stage files equalled
+`runs/checksums.txt`.
 
 `pkd_eco1` uses four spare cells of three clusters (a flop and three muxes) and changes wires on Metal1 to Metal4 only,
 so only those seven masks change. Its notch register sits on scan chain 2, which grows to 879 flops, so it needs test
