@@ -395,8 +395,9 @@ What failed or went unchecked
 - ``pkd_f140`` is not signed off: power and clock power goals (``signoff/pending``).
 - The grade's routed skew (0.758 ns) and the test top's insertion (2.819 ns) miss their limits.
 - The energy ratio on sign-off's figure fails (1.114), on the counted figure it passes (1.093).
-- No ``--release`` run of the grade or its test top was made, so the grade's planted faults ran only as the
-  project's own fault targets, not through sign-off's ``faults`` check.
+- ``signoff run signoff/pkd_f140.toml --release`` on the same build failed on the goals alone (31 passed): all eight
+  planted faults were caught and the 18 recorded figures matched ``runs/signoff.csv``. The test top's release run was
+  not made, since its ``levels`` check fails while the grade does.
 - The six-level ``make signoff`` in one clean clone was not made with the grade passing. The clone run of 4ae1223
   passed the four levels of release 1.4 and stopped on the grade.
 - The static drop was not analysed again at the counted current, only scaled.
