@@ -375,7 +375,9 @@ Chain hops
 ----------
 
 The chain ports' budgets and loads assume the hop of the plan: 1.2 mm of unbuffered wire across the CFAR line
-buffers. The test top ``pkd_pair`` builds exactly that hop between ``u_upper`` and ``u_lower``.
+buffers. The test top ``pkd_pair`` builds exactly that hop between ``u_upper`` and ``u_lower``. Each per-copy port of
+``pkd_pair`` is a two-element vector: element 0 (the low bits) belongs to ``u_upper`` and element 1 to ``u_lower``.
+``chain_in_*`` feed ``u_upper``, and ``chain_out_*`` come from ``u_lower``.
 
 .. list-table::
    :header-rows: 1

@@ -185,6 +185,8 @@ A reset of the block alone (its neighbours keep running) has this outcome.
      - empty, and no frame is waiting for upstream words
    * - a drain in progress
      - stops without its ``last`` word; the copy below closes that list when it sees the next frame's words
+   * - words in the chain-in port's register slice
+     - lost
    * - a word offered on ``chain_in``
      - waits, and is judged by the upstream rules after the reset
 
@@ -196,8 +198,9 @@ Map write
 ``map_addr`` is {buffer, range[5:0], pair[4:0]}. Ranges 0 and 63 are the halo rows, which a tile shares with its
 neighbours. The word goes to bank {range[1:0], pair[0]}, row {buffer, range[5:2], pair[4:1]} of that bank.
 
-Each bank has a write buffer of four words. A map word is taken into a port register, moves into its bank's write
-buffer, and is written to the SRAM in a cycle where the bank has no read.
+Each bank has a write buffer of four words. A map word is taken into a port register and moves into its bank's write
+buffer. The buffer's oldest word is written to the SRAM in every cycle in which the bank has no read, also while a
+cell waits for another of its banks.
 
 Buffer locking
 ~~~~~~~~~~~~~~
@@ -291,7 +294,8 @@ Meeting points
      - The read goes first, unless the bank's write buffer is full or holds a write into the buffer that the read
        targets. Then the oldest write goes first, and the read waits.
    * - a cell of buffer B and a write into B accepted before the cell's coordinate word
-     - The read sees the write.
+     - The read sees the write, unless the write waits for the lock of B. The read then sees the frame in B before
+       that write.
    * - two writes to one address
      - The later one wins.
    * - a write into a locked buffer
@@ -331,6 +335,10 @@ set, and its powers still serve in the windows of bins 63 and 1. The cells of a 
 is sent once. The end-of-frame word follows the frame's last cell and carries the frame number, which counts frames
 modulo 16. Its bit 0 must equal the buffer of the frame's cells.
 
+Behind a cell that the gather cannot issue, the port takes two more words (its register and a skid entry) and then
+holds ``coord_ready`` low. If the gather issues that cell in the cycle that ends at edge *i*, ``coord_ready`` is high
+at edge *i* + 1.
+
 Configuration
 ~~~~~~~~~~~~~
 
@@ -363,7 +371,11 @@ others as they were. One header can set the notch and load the tables.
      - while set, cells of Doppler bin 0 give no entry
 
 A header waits at the coordinate port until no cell or end-of-frame word is left between the port and entry assembly,
-so a configuration applies exactly to the cells after it. It does not wait for the result queue or the list. A new
+so a configuration applies exactly to the cells after it. It does not wait for the result queue or the list. When the
+last cell or end-of-frame word ahead of a waiting header was taken at edge *t*, the header is applied and
+``coord_ready`` is high again at edge *t* + 14 if that word gives an entry or is an end of frame (*t* + 15 on
+``pkd_f140``), and at edge *t* + 8 if the peak test drops the cell (a cell that is no peak, a halo cell or a notched
+cell). A new
 chain-head flag acts on the list in the cycle after the header is applied.
 
 The result queue holds 16 words, and the gather issues a cell only when a slot is free for it. So a header can still
@@ -388,8 +400,8 @@ Meeting points
        list like any other, although its bits 5:0 are clear.
    * - a chain-head flag set while a bank waits for upstream words
      - The bank drains at once.
-   * - a chain-head flag cleared while a bank drains
-     - The drain completes.
+   * - a chain-head flag cleared while a bank is complete or drains
+     - The bank drains with what it holds.
    * - a chain-head flag cleared while an end-of-frame word is in the result queue
      - The order is free. The frame either drains with its local entries alone or waits for the upstream list,
        depending on whether its end-of-frame word reached the list before the flag changed.
@@ -435,7 +447,9 @@ There are two list banks, one for each buffer bit. A bank *fills* with the local
 frame's end-of-frame word closes the local part and gives the bank its frame number. The bank then *waits* for the
 upstream list of the same frame number, unless the copy is the chain head. Once the upstream part is complete, the bank
 *drains* its K words downstream, one a cycle while ``chain_out_ready`` is high, and clears. Drains go out one at a time
-in the order the banks become complete, and when both become complete in one cycle, the older frame goes first.
+in the order the banks become complete, and when both become complete in one cycle, the older frame goes first. With
+``chain_out_ready`` high, a complete list follows the one before it with no idle cycle. A bank takes the next frame's
+entries from the cycle after its K-th word enters the two-word chain-out slice.
 
 A local entry or end-of-frame word for a bank that waits or drains stays in the result queue, and the words behind it
 wait too.
@@ -445,7 +459,7 @@ Upstream words
 
 The chain head takes every upstream word and discards it. Any other copy judges an upstream word of frame number N as
 follows. A frame number M is *older* than N when (N − M) mod 16 is 1 to 7. L is the frame number of the latest local
-end-of-frame word since reset.
+end-of-frame word that has closed its list bank since reset.
 
 1. Every waiting bank whose frame number is older than N has lost the end of its upstream list. Its upstream part is
    closed, and it drains.
@@ -453,7 +467,8 @@ end-of-frame word since reset.
    bank's upstream part.
 3. Otherwise, if L exists and N is L or older than L, the word belongs to a frame that has already drained or was lost
    in a reset. It is taken and discarded.
-4. Otherwise the word is newer than every local frame, and it waits with ``chain_in_ready`` low.
+4. Otherwise the word is newer than every local frame, and it waits in the chain-in port's two-word register slice.
+   ``chain_in_ready`` is low while two words wait there.
 
 Rule 4 makes a copy wait for its own end of frame before it merges the list from above, and rules 1 and 3 keep the
 frames of a column matched after a reset of any copy.
@@ -468,7 +483,8 @@ Meeting points
    * - requests
      - outcome
    * - a local entry and an upstream word in one cycle
-     - One insertion a cycle. The local entry goes first, and the upstream word waits with ``chain_in_ready`` low.
+     - One insertion a cycle. The local entry goes first, and the upstream word waits in the chain-in port's two-word
+       register slice, with ``chain_in_ready`` low while two words wait there.
    * - two entries with equal power
      - They are ordered by lower tile ID, then lower range, then lower Doppler bin, whatever their arrival order.
    * - two entries with equal keys (a tile ID configured twice)

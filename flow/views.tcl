@@ -24,7 +24,8 @@ proc stamp {file opening {closing ""}} {
 # One corner a session: with several loaded, every view gets the slow corner's clock-to-output. The SDC is read
 # without its driving cells, which write_timing_model would otherwise count into every arc. The flow's own mode
 # keeps the scan paths, so the model serves the shift mode as well, and test_mode is then held at 0 as in func:
-# left free, it gives rst_n the test bypass to every register's reset, a 3.25 ns setup arc that no chip mode has.
+# left free, it gives rst_n the test bypass to every register's reset, a 3.25 ns setup arc that func does not have;
+# the shift mode times that arc inside pkd.
 # The hop-facing inputs get the edge that the 1.2 mm hop from the copy above gives them at each corner, the mean
 # rise and fall of the 55 hops in the test top's flat timing (0.25 to 0.31 ns at slow, runs/closure.rst), since a
 # scalar setup or hold arc measured from an ideal edge cannot follow it.
