@@ -123,12 +123,90 @@ proc move_up {clock_pin target {floor -1e9}} {
     return [list $start $arrival $moves]
 }
 
+# latency buffers
+# The builder's latency buffers are all sg13g2_buf_16, although most drive a single clock gate, SRAM pin or buffer.
+# Each takes the smallest size in latency_buffer_sizes that keeps the arrival at every one of its loads within
+# latency_buffer_tolerance of the arrival that the builder gave it, so the tree keeps its balance and the buffers'
+# clock power falls. The buffers are taken from the root down, and every load is held to the builder's arrival, so
+# the changes along a chain do not add up.
+proc buffer_load_pins {inst} {
+    set loads {}
+    foreach iterm [signal_loads [[$inst findITerm X] getNet]] {
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return $loads
+}
+set latency_buffers {}
+set builder_arrival [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    lappend latency_buffers [list $inst [mid_arrival [$inst getName]/A]]
+    foreach pin [buffer_load_pins $inst] {
+        dict set builder_arrival $pin [mid_arrival $pin]
+    }
+}
+set sized [dict create]
+foreach entry [lsort -real -index 1 $latency_buffers] {
+    set inst [lindex $entry 0]
+    set original [[$inst getMaster] getName]
+    foreach size [concat $latency_buffer_sizes [list $original]] {
+        replace_cell [$inst getName] $size
+        estimate_parasitics -placement
+        set worst 0.0
+        foreach pin [buffer_load_pins $inst] {
+            set worst [expr {max($worst, abs([mid_arrival $pin] - [dict get $builder_arrival $pin]))}]
+        }
+        if {$worst <= $latency_buffer_tolerance || $size eq $original} break
+    }
+    dict incr sized [[$inst getMaster] getName]
+}
+puts "latency buffers: [llength $latency_buffers], sized [lsort -stride 2 [dict get $sized]]"
+
+# As move_up, but each move is judged at the pin itself after its new wire is estimated, and undone if it brings
+# the pin before the floor or no nearer the target.
+proc move_up_exact {clock_pin target floor} {
+    global cts_cluster_size
+    set name [[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]
+    set start [mid_arrival $name]
+    set arrival $start
+    set moves 0
+    while 1 {
+        set net [$clock_pin getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set buffer [$driver getInst]
+        set upper_net [[$buffer findITerm A] getNet]
+        set alone [expr {[llength [signal_loads $net]] == 1}]
+        set fanout [expr {[llength [signal_loads $upper_net]] + 1 - $alone}]
+        if {$fanout > $cts_cluster_size} break
+        $clock_pin disconnect
+        $clock_pin connect $upper_net
+        estimate_parasitics -placement
+        set moved [mid_arrival $name]
+        if {$moved < $floor || abs($moved - $target) >= abs($arrival - $target)} {
+            $clock_pin disconnect
+            $clock_pin connect $net
+            estimate_parasitics -placement
+            break
+        }
+        if {$alone} {
+            [$buffer findITerm A] disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            estimate_parasitics -placement
+            set moved [mid_arrival $name]
+        }
+        set arrival $moved
+        incr moves
+    }
+    return [list $start $arrival $moves]
+}
+
 # SRAM read
 # The read needs each SRAM clock pin at least sram_clock_min_lead ahead of its read registers with the derates in,
-# while the skew limit covers the SRAMs too. So the read registers are clocked late, near the latest register,
-# and each SRAM clock pin is moved up the tree to about sram_clock_lead before them, but no earlier than the skew
-# limit less clock_skew_reserve before the latest register. The read registers launch into the crossbar, which has
-# the setup to give.
+# while the skew limit covers the SRAMs too. So each SRAM clock pin is moved up the tree as near as it comes to the
+# skew limit less clock_skew_reserve before the latest register, and then its read registers are delayed to about
+# sram_clock_lead after it. The read registers launch into the crossbar, which has the setup to give.
 proc leaves_of {pins} {
     set leaves {}
     foreach pin $pins {
@@ -137,31 +215,72 @@ proc leaves_of {pins} {
     return $leaves
 }
 
-# Puts buffers ahead of the leaf's driver until its earliest register arrives no earlier than the target, as long
-# as one more buffer of about step_delay leaves its latest register before the ceiling. A net that also drives
-# buffers is a branch, not a leaf, and is left alone.
+# Puts buffers of read_delay_cell ahead of the leaf's driver, each beside the cell that it drives, until its earliest
+# register arrives no earlier than the target, as long as one more buffer of about read_delay_step leaves its latest
+# register before the ceiling. A buffer that takes the latest register past the ceiling all the same is removed. Where the registers hang on a net that also drives other cells, or whose driver is
+# not a buffer, a buffer of read_delay_cell at their centre first takes them onto a leaf of their own.
 proc delay_leaf {leaf pins target ceiling name} {
-    set step_delay 0.08
+    global read_delay_cell read_delay_step
+    set step_delay $read_delay_step
     set added 0
-    foreach iterm [signal_loads [[ord::get_db_block] findNet $leaf]] {
+    set net [[ord::get_db_block] findNet $leaf]
+    set own 1
+    foreach iterm [signal_loads $net] {
         if {![[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock]} {
-            return 0
+            set own 0
         }
+    }
+    set driver [$net getFirstOutput]
+    if {[llength [signal_loads $net]] != [llength $pins] || $driver eq "NULL"
+        || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        set own 0
     }
     for {set step 0} {$step < 8} {incr step} {
         set arrivals [lmap pin $pins {mid_arrival [get_full_name $pin]}]
         if {[tcl::mathfunc::min {*}$arrivals] >= $target
             || [tcl::mathfunc::max {*}$arrivals] + $step_delay > $ceiling} break
-        set driver [[[[ord::get_db_block] findNet $leaf] getFirstOutput] getInst]
-        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
-        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$driver getName]/A] -buffer_name $name
+        set centre [expr {!$own}]
+        if {!$own} {
+            set xs [lmap pin $pins {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]
+            set ys [lmap pin $pins {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            insert_buffer -buffer_cell $read_delay_cell -load_pins $pins -buffer_name $name \
+                -location [list [um $x] [um $y]]
+            set leaf [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName]
+            set own 1
+        } else {
+            set driver [[[[ord::get_db_block] findNet $leaf] getFirstOutput] getInst]
+            lassign [$driver getLocation] x y
+            insert_buffer -buffer_cell $read_delay_cell -load_pins [get_pins [$driver getName]/A] -buffer_name $name \
+                -location [list [um $x] [um $y]]
+        }
         estimate_parasitics -placement
+        # A step that takes the latest register past the ceiling is undone.
+        if {[tcl::mathfunc::max {*}[lmap pin $pins {mid_arrival [get_full_name $pin]}]] > $ceiling} {
+            if {$centre} {
+                set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+            } else {
+                set driver [[[[ord::get_db_block] findNet $leaf] getFirstOutput] getInst]
+                set buffer [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+            }
+            set upper [[$buffer findITerm A] getNet]
+            set lower [[$buffer findITerm X] getNet]
+            foreach iterm [signal_loads $lower] {
+                $iterm disconnect
+                $iterm connect $upper
+            }
+            [$buffer findITerm A] disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $lower
+            estimate_parasitics -placement
+            break
+        }
         incr added
     }
     return $added
 }
 
-# A delayed leaf can become the latest, so the read registers are brought up in two passes.
 # Joins a clock pin to the clock net within sram_clock_reach whose driver's output arrives nearest the target, no
 # earlier than the floor, among the ungated nets of clk above the registers' own tree with fewer than
 # cts_cluster_size loads. Returns the
@@ -194,45 +313,78 @@ proc move_across {clock_pin target floor} {
     return [list [mid_arrival $pin_name] [$best_net getName]]
 }
 
-set clocked [lsearch -all -inline -not -glob [lmap pin [all_registers -edge_triggered -clock_pins] {get_full_name $pin}] spare_*]
-set added 0
-for {set pass 0} {$pass < 2} {incr pass} {
-    set latest [tcl::mathfunc::max {*}[lmap pin $clocked {mid_arrival $pin}]]
-    foreach sram [sram_insts] {
-        set bank [bank_number $sram]
-        set readers [get_pins -quiet u_bank$bank.read_data*/CLK]
-        if {![llength $readers]} {
-            error "bank $bank: no read registers found"
-        }
-        dict for {leaf pins} [leaves_of $readers] {
-            incr added [delay_leaf $leaf $pins [expr {$latest - $read_register_margin}] $latest clkbuf_read_delay]
-        }
+# The wire from the tree to each bank's capture gate runs up to 250 um, and on the routed wires a small leaf buffer
+# there gained 0.06 ns more than the registers' tree did, so that buffer is made at least capture_gate_driver.
+set sized 0
+foreach sram [sram_insts] {
+    set gate [get_cells -quiet u_bank[bank_number $sram].u_capture_gate.u_icg]
+    if {[llength $gate] != 1} {
+        error "bank [bank_number $sram]: no capture gate found"
+    }
+    set driver [[[[sta::sta_to_db_inst $gate] findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver [$driver getInst]
+    set master [[$driver getMaster] getName]
+    if {[lsearch $cts_buffers $master] >= 0 && [lsearch $cts_buffers $master] < [lsearch $cts_buffers $capture_gate_driver]} {
+        replace_cell [$driver getName] $capture_gate_driver
+        incr sized
     }
 }
-puts "read registers: $added buffers added"
+estimate_parasitics -placement
+puts "capture gates: $sized drivers made $capture_gate_driver"
 
+set clocked [lsearch -all -inline -not -glob [lmap pin [all_registers -edge_triggered -clock_pins] {get_full_name $pin}] spare_*]
 set latest [tcl::mathfunc::max {*}[lmap pin $clocked {mid_arrival $pin}]]
 set earliest [expr {$latest - $max_clock_skew + $clock_skew_reserve}]
 puts [format "latest register %.3f ns, no SRAM before %.3f ns" $latest $earliest]
+
+# Each SRAM clock pin first goes up its branch, and across where the branch is full, as near the floor as the tree
+# allows, judged at the pin itself with its new wire.
 foreach sram [sram_insts] {
     set bank [bank_number $sram]
-    set readers [get_pins -quiet u_bank$bank.read_data*/CLK]
-    set readers_first [tcl::mathfunc::min {*}[lmap pin $readers {mid_arrival $pin}]]
-    lassign [move_up [$sram findITerm A_CLK] [expr {max($readers_first - $sram_clock_lead, $earliest)}] $earliest] \
-        start arrival moves
-    puts [format "bank %d: SRAM clock %.3f ns, read registers from %.3f ns, moved up %d buffers to about %.3f ns" \
-        $bank $start $readers_first $moves $arrival]
-
-    # Where the branch above is full, the pin goes across to the nearest net of the tree that arrives nearer the
-    # target and has room for one more load.
-    set target [expr {max($readers_first - $sram_clock_lead, $earliest)}]
-    if {$arrival - $target > 0.03} {
-        lassign [move_across [$sram findITerm A_CLK] $target $earliest] arrival net
+    set pin [$sram findITerm A_CLK]
+    lassign [move_up_exact $pin $earliest $earliest] start arrival moves
+    puts [format "bank %d: SRAM clock %.3f ns, moved up %d buffers to %.3f ns" $bank $start $moves $arrival]
+    if {$arrival - $earliest > 0.03} {
+        lassign [move_across $pin $earliest $earliest] across net
         if {$net ne ""} {
-            puts [format "bank %d: SRAM clock moved across to %s, about %.3f ns" $bank $net $arrival]
+            puts [format "bank %d: SRAM clock moved across to %s, %.3f ns" $bank $net $across]
         }
     }
 }
+estimate_parasitics -placement
+
+# Then each bank's read registers get delay cells until they arrive sram_clock_lead after their own SRAM clock, but
+# no later than the skew limit less clock_skew_reserve after the earliest clock pin.
+set first [tcl::mathfunc::min {*}[lmap pin $clocked {mid_arrival $pin}] \
+    {*}[lmap sram [sram_insts] {mid_arrival [$sram getName]/A_CLK}]]
+set ceiling [expr {$first + $max_clock_skew - $clock_skew_reserve}]
+set added 0
+foreach sram [sram_insts] {
+    set bank [bank_number $sram]
+    set readers [get_pins -quiet u_bank$bank.read_data*/CLK]
+    if {![llength $readers]} {
+        error "bank $bank: no read registers found"
+    }
+    set sram_arrival [mid_arrival [$sram getName]/A_CLK]
+    # A leaf whose registers spread so that the reserve stops it short of the lead may use the reserve, down to
+    # sram_lead_reserve below its target, but never the skew limit itself.
+    # A delay cell ahead of one leaf lightens the net above its siblings, which then come earlier, so the leaves
+    # are brought up in two passes.
+    for {set pass 0} {$pass < 2} {incr pass} {
+        dict for {leaf pins} [leaves_of $readers] {
+            incr added [delay_leaf $leaf $pins [expr {$sram_arrival + $sram_clock_lead}] $ceiling clkbuf_read_delay]
+        }
+    }
+    dict for {leaf pins} [leaves_of $readers] {
+        incr added [delay_leaf $leaf $pins [expr {$sram_arrival + $sram_clock_lead - $sram_lead_reserve}] \
+            [expr {$first + $max_clock_skew - $sram_lead_reserve}] clkbuf_read_delay]
+    }
+    set arrivals [lmap pin $readers {mid_arrival [get_full_name $pin]}]
+    puts [format "bank %d: SRAM clock %.3f ns, read registers %.3f to %.3f ns" $bank $sram_arrival \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+puts [format "read registers: %d delay cells added, ceiling %.3f ns" $added $ceiling]
 
 # chain port registers
 # The chain budgets count from the mean register arrival, and the free-running registers of the slices can come
@@ -289,7 +441,8 @@ puts [format "chain port registers: %d moved to leaves, %d buffers added, mean a
 
 # early registers
 # A register that launches into the clock gates' enables, whose clock pins arrive well before the registers,
-# is clocked early by up to early_register_lead where its own inputs have the setup to give.
+# is clocked early by up to early_register_lead where its own inputs have the setup to give, and no earlier than
+# the SRAM clock pins may come, so that it does not widen the skew.
 foreach register $early_registers {
     set cell [get_cells -quiet $register]
     if {[llength $cell] != 1} {
@@ -297,7 +450,7 @@ foreach register $early_registers {
     }
     set inst [sta::sta_to_db_inst $cell]
     set clock_pin [$inst findITerm CLK]
-    lassign [move_up $clock_pin [expr {[mid_arrival $register/CLK] - $early_register_lead}]] start arrival moves
+    lassign [move_up $clock_pin [expr {[mid_arrival $register/CLK] - $early_register_lead}] $earliest] start arrival moves
     puts [format "%s: clock %.3f ns, moved up %d buffers to about %.3f ns" $register $start $moves $arrival]
 }
 
