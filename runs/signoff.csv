@@ -35,18 +35,18 @@ pkd_f140,bench_cycles,16801
 pkd_f140,bench_idle_cells_per_cycle,1
 pkd_f140,bench_latency_cycles,15
 pkd_f140,bench_loaded_cells_per_cycle,0.939
-pkd_f140,cell_area_um2,881200
+pkd_f140,cell_area_um2,879931
 pkd_f140,core_area_um2,2.09625e+06
 pkd_f140,die_area_um2,2.14174e+06
 pkd_f140,excepted_endpoints,0
 pkd_f140,exceptions,4
-pkd_f140,hold_slack_ns,0.050496
+pkd_f140,hold_slack_ns,0.020517
 pkd_f140,period_ns,7.142
-pkd_f140,power_mw,16.5133
-pkd_f140,setup_slack_ns,0.096374
+pkd_f140,power_mw,15.7673
+pkd_f140,setup_slack_ns,0.112481
 pkd_f140,synth_cells,42023
 pkd_f140,timed_endpoints,37954
-pkd_f140,wire_length_um,2.59672e+06
+pkd_f140,wire_length_um,2.59078e+06
 pkd_pair,bench_cycles,25020
 pkd_pair,cell_area_um2,4145.9
 pkd_pair,core_area_um2,6.79391e+06
@@ -79,10 +79,10 @@ pkd_pair_f140,core_area_um2,6.79391e+06
 pkd_pair_f140,die_area_um2,6.88184e+06
 pkd_pair_f140,excepted_endpoints,0
 pkd_pair_f140,exceptions,4
-pkd_pair_f140,hold_slack_ns,0.148255
+pkd_pair_f140,hold_slack_ns,0.09491
 pkd_pair_f140,period_ns,7.142
-pkd_pair_f140,power_mw,33.3475
-pkd_pair_f140,setup_slack_ns,0.058707
+pkd_pair_f140,power_mw,31.8568
+pkd_pair_f140,setup_slack_ns,0.168986
 pkd_pair_f140,synth_cells,0
 pkd_pair_f140,timed_endpoints,650
 pkd_pair_f140,wire_length_um,84263.6
