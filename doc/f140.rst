@@ -312,73 +312,60 @@ registers within 700 um.
 Clock tree
 ----------
 
-The grade's tree (``f140/flow/cts.tcl``) is release 1.3's with three steps added after the tree builder, and it is
-held to the same 2.7 ns of insertion and 0.6 ns of skew over every register and SRAM.
+The grade's tree (``f140/flow/cts.tcl``) is release 1.3's with four steps added after the tree builder, and it is
+held to the same 2.7 ns of insertion and 0.6 ns of skew over every register and SRAM. The steps and their trials are
+recorded in ``runs/f140_tree.rst``.
 
-Free-running registers and gated groups. The builder hangs the clock gates on the tree of ``clk`` and the
-free-running registers on a tree of their own behind latency buffers, which it adds until the free-running registers
-arrive with the gated groups, whose registers sit behind their gate and its own small tree. In release 1.3 those 57
-buffers took 1.16 mW. The grade needs them too. In the trial's tree the seven ahead of the registers' tree alone
-delayed every free-running register by 0.7 ns, so without them those registers would arrive well before the gated
-ones, and with the SRAM clocks 0.45 ns ahead of the read registers the 0.6 ns of skew would not hold. The builder put in 107 of them for the grade, whose gated groups are larger (the interpolator's new stage and
-the insertion register).
+Latency buffers. The builder hangs the clock gates on the tree of ``clk`` and the free-running registers on a tree
+of their own behind latency buffers, which it adds until the free-running registers arrive with the gated groups,
+whose registers sit behind their gate and its own small tree. It puts in 107 of them for the grade, all
+``sg13g2_buf_16``, although most drive a single clock gate, SRAM pin or buffer. Each takes the smallest of
+``sg13g2_buf_2`` and ``sg13g2_buf_8`` that keeps the arrival at every one of its loads within 12 ps of the
+builder's, taken from the root down against the builder's arrivals, so the tree keeps its balance: 62 become
+``sg13g2_buf_8`` and 19 ``sg13g2_buf_2``.
 
 SRAMs. The read needs each SRAM clock pin at least 0.3 ns ahead of its read registers with the derates in
-(*Bharani-PKD architecture*, Speed grade f140). So the read registers are clocked late: each of their leaves gets
-``sg13g2_buf_1`` ahead of it until its registers arrive within 0.05 ns of the latest register. Then each SRAM clock
-pin is moved up its own branch to about 0.45 ns before its earliest read register, and no earlier than the skew limit
-less 0.1 ns before the latest register. The tree check measures the lead as the read path's setup check sees it, the
-read register's early clock plus the common path's credit less the SRAM's late clock, and holds it to 0.3 ns and the
-SRAM clock transition to 0.19 ns (``make REVISION=f140 check_clock_tree``, items ``sram/bankN``). The read registers
-stay at the ``A_DOUT`` pins, one register on each output, as in release 1.3.
+(*Bharani-PKD architecture*, Speed grade f140). Each SRAM clock pin is first moved up its own branch, a buffer at a
+time and each move judged at the pin with its new wire, as near as it comes to 0.12 ns after the skew limit before
+the latest register. Then each bank's read registers get ``sg13g2_buf_2`` delay cells, each beside the cell that it
+drives, until they arrive 0.40 ns after their own SRAM clock, in two passes, since a delay cell ahead of one leaf
+lightens the net above its siblings. No read register may go later than the skew limit less 0.12 ns after the
+earliest clock pin, and a cell that takes one past it is removed again. The buffer that drives each bank's capture
+gate, whose wire from the tree runs up to 250 um, is at least ``sg13g2_buf_8``. The tree check measures the lead as the
+read path's setup check sees it, the read register's early clock plus the common path's credit less the SRAM's late
+clock, and holds it to 0.3 ns and the SRAM clock transition to 0.19 ns (``make REVISION=f140 check_clock_tree``,
+items ``sram/bankN``). The read registers stay at the ``A_DOUT`` pins, one register on each output, as in release 1.3.
 
 Chain port registers. The chain budgets count from the mean register arrival, so the chain slices' registers should
-arrive at it. In release 1.3 their clocks spread over 0.244 ns after the tree: the builder hung one chain-in register
-(``up_data[39]``) on a branch net of the registers' tree, above the leaves, 0.13 ns before the others, and one leaf of
-chain-in registers came 0.06 ns late. Without those two the slice registers spread over 0.056 ns. The grade's tree
-moves a slice register found on a branch net to a nearby leaf with room, and puts buffers ahead of a slice leaf that
-arrives more than 0.06 ns before the mean.
+arrive at it. The builder hangs a few slice registers on branch nets, above the leaves. The grade's tree moves a
+slice register found on a branch net to a nearby leaf with room, and puts buffers ahead of a slice leaf that arrives
+more than 0.06 ns before the mean.
 
-After the tree (``build/pkd_f140/7_cts.rpt``, placement parasitics):
+Early registers. ``u_list.insert_valid`` and ``u_list.insert_bank`` launch into every entry's clock gate, whose
+clock pin arrives well before the registers, so each moves up the tree by up to 0.2 ns, but no earlier than the SRAM
+clock pins may come.
+
+After the tree (placement parasitics) and on the routed database (extracted at slow), flow of commit 3a16af8:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
-     - release 1.3
-     - ``pkd_f140``
+     - after the tree
+     - routed
    * - insertion, latest register
-     - 1.808 ns
-     - 1.991 ns
+     - 1.911 ns
+     - 2.046 ns
    * - skew over registers and SRAMs
-     - 0.497 ns
-     - 0.589 ns
-   * - SRAM clock lead over its read registers, derates in, by bank 0 to 7
-     - 0.279, 0.280, 0.300, 0.275, 0.283, 0.180, 0.278, 0.276 ns
-     - 0.417, 0.378, 0.311, 0.398, 0.423, 0.399, 0.366, 0.317 ns
-   * - SRAM clock transition
-     - 0.034 to 0.041 ns
-     - 0.034 to 0.042 ns
+     - 0.541 ns
+     - 0.587 ns
+   * - SRAM clock lead over its read registers, derates in, least of the eight banks
+     - 0.337 ns
+     - 0.347 ns
    * - chain slice registers, spread
-     - 0.244 ns
-     - 0.291 ns
-   * - latency buffers of the builder, and the grade's own
-     - 57
-     - 107, and 104 on the read registers' leaves and 6 on the slices'
-
-The slices still spread over 0.291 ns for the same reason as in release 1.3: the builder hung ``u_chain_in.up_data[13]``
-on a branch net, 0.15 ns before the rest, and no leaf within 150 um had room for it. Without it they spread over
-0.144 ns. The skew of 0.589 ns leaves 11 ps, and its earliest sink is ``u_list.insert_valid``, which the early
-register step moved 0.2 ns up the tree.
-
-On the routed database (``make REVISION=f140 check_clock_tree_final``, extracted at slow) the tree keeps 2.218 ns of
-insertion and every SRAM lead (0.317 to 0.448 ns by bank, clock edges at most 0.043 ns), but its skew grows to
-0.758 ns, over the 0.6 ns limit. Its ends are the two offsets set on purpose: ``u_list.insert_valid`` at 1.459 ns and
-bank 1's read registers at 2.218 ns. The read registers' branch (a leaf buffer, the bank's capture gate and the delay
-cells) gained 0.17 ns more on the routed wires than the registers' tree did, which the builder's estimate did not
-show. The next tree should keep a reserve for this, use delay steps finer than one ``sg13g2_buf_1`` and clock the
-insertion register less early, since the list loop meets with 0.198 ns to spare. The tree also takes 7.33 mW on the
-workload, over the grade's 6.7 mW goal, most of the excess in the builder's latency buffers (``runs/f140_signoff.rst``,
-Power).
-
+     - 0.149 ns
+     - 0.109 ns
+   * - clock network power on the workload at typical (sign-off)
+     -
+     - 6.59 mW, 1.09 mW of it in the 78 latency buffers

@@ -678,8 +678,8 @@ Speed grade pkd_f140
 ``pkd_f140`` runs at 140 MHz (7.142 ns) with the function of ``pkd_eco1``. Its abstract equals release 1.3's in size,
 pins, pin shapes and supply pins (``make f140_abstract``), so it takes the same slot, straps and feed points, and
 everything above holds for it except what this section gives. All four copies of a chip must be of one grade. Its
-views are in ``views_f140/``. It is not signed off: it misses its power goals, and its tree misses the 0.6 ns skew
-limit (``runs/f140_signoff.rst``). The figures below are from that record, on the flow of commit e2f357f.
+views are in ``views_f140/``. It gives SIGNOFF PASS in the working build, with its test top (``runs/f140_tree.rst``).
+The figures below are from that build, on the flow of commit 3a16af8.
 
 .. list-table::
    :header-rows: 1
@@ -698,28 +698,28 @@ limit (``runs/f140_signoff.rst``). The figures below are from that record, on th
      - 4.642, 3.214, 3.571 ns
    * - clock arrival at the registers, mean at slow / typical / fast
      - 1.818 / 1.169 / 0.803 ns
-     - 1.847 / 1.185 / 0.811 ns
+     - 1.856 / 1.192 / 0.816 ns
    * - latest register at slow
      - 1.950 ns
-     - 2.218 ns
+     - 2.046 ns
    * - power on the workload at typical, sign-off / SRAMs counted
      - 12.71 / 15.61 mW
-     - 16.51 / 19.91 mW
+     - 15.77 / 19.16 mW
    * - supply current, counted
      - 13.01 mA
-     - 16.6 mA
+     - 15.97 mA
    * - static drop, sign-off / at the counted current (estimate)
      - VDD 0.812 / 1.00 mV, VSS 0.566 / 0.70 mV
-     - VDD 1.23 / 1.48 mV, VSS 0.896 / 1.08 mV
+     - VDD 1.27 / 1.54 mV, VSS 0.899 / 1.09 mV
    * - worst hop slack in flat timing, setup at slow / hold at fast
      - 4.791 / 0.415 ns
-     - 4.001 / 0.391 ns
+     - 4.042 / 0.393 ns
    * - scan chains
      - 877 to 879 flops
      - 902 and 903 flops, 7,219 flops in all
 
-The grade clocks the read registers of each bank late and its SRAM clock early, by 0.32 to 0.45 ns with the derates
-in, so its latest register lies 0.37 ns after the mean. The chip's own insertion budget must allow for it: on the test
-top, whose tree adds 0.66 ns, the latest register is reached after 2.82 ns at slow. The scan chains differ from release
-1.3's, so the grade needs test patterns of its own. The models agree with flat timing within 0.78% on every hop at
+The grade clocks the read registers of each bank late and its SRAM clock early, by 0.35 to 0.39 ns with the derates
+in, so its latest register lies 0.19 ns after the mean. The chip's own insertion budget must allow for it: on the test
+top, whose tree adds 0.66 ns, the latest register is reached after 2.65 ns at slow. The scan chains differ from release
+1.3's, so the grade needs test patterns of its own. The models agree with flat timing within 0.88% on every hop at
 every corner, as ``make REVISION=f140 pair_models`` found.

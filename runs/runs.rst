@@ -227,6 +227,24 @@ DRC the detailed router's markers.
      - 0
      - 0
      - 881,200
+   * - grade ``pkd_f140``, trial trees through the first ECO round (:doc:`f140_tree`)
+     - b53751d
+     - first ECO round, past the tree check; tree skew 0.603 ns
+     - +0.047
+     - 0
+     - 0.026
+     - 0
+     - 0
+     - 879,806
+   * - grade ``pkd_f140``, retuned tree, flow 3a16af8 (:doc:`f140_tree`)
+     - b53751d
+     - sign-off, ``SIGNOFF PASS``; tree skew 0.587 ns
+     - +0.112
+     - 0
+     - 0.021
+     - 0
+     - 0
+     - 879,931
 
 Runs of pkd_pair
 ----------------

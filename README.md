@@ -66,10 +66,12 @@ flow adds at placement; the routed cell area includes them. A row names `pkd_eco
 | test top on the revision, `pkd_pair_eco1` | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`); setup +0.261 ns, hold +0.101 ns, as `pkd_pair`; model check within 0.88% | `make REVISION=eco1 pair_signoff` |
 
 
-The grade's figures come from the working build of 24 December on the flow of commit e2f357f, whose views are
-committed from it (commit d7b1bfa, [runs/f140_signoff.rst](runs/f140_signoff.rst)). Release 1.3's figures beside
-them come from the clean clone of 4ae1223 that ran `make signoff RECORD=1 RELEASE=1` the same morning, whose release
-1.3 and `pkd_eco1` builds equal `runs/checksums.txt`. Timing is at slow in `func` with the same margins as above.
+The grade's figures come from the working build of 25 December on the flow of commit 3a16af8 (the retuned tree of
+[runs/f140_tree.rst](runs/f140_tree.rst)), whose views are committed from it (commit 3cc1a49), signed off with
+`make REVISION=f140 signoff_pkd RECORD=1` and `make REVISION=f140 pair_signoff RECORD=1`. Release 1.3's figures
+beside them come from the clean clone of 4ae1223 that ran `make signoff RECORD=1 RELEASE=1` on 24 December, whose
+release 1.3 and `pkd_eco1` builds equal `runs/checksums.txt`. Timing is at slow in `func` with the same margins as
+above.
 
 | target | specification | `pkd_f140` | release 1.3 | run |
 |---|---|---|---|---|
@@ -79,36 +81,34 @@ them come from the clean clone of 4ae1223 that ran `make signoff RECORD=1 RELEAS
 | size | about 32,000 cells | 42,023 synthesized cells, 7,219 flops, 201 clock gates | 41,239, 7,022, 199 | sign-off |
 | outline, pins and supply pins | release 1.3's | equal: size, 196 pins, their shapes and the 46 supply shapes | | `make f140_abstract` |
 | setup after placement | at least -0.357 ns | -0.172 ns (SRAM read, ideal clock); list loop +0.543 ns | | [runs/f140_flow.rst](runs/f140_flow.rst) |
-| setup and hold, routed, every mode and corner | at least 0 | +0.096 ns (slow), +0.050 ns (fast) | +0.181 ns, +0.048 ns | sign-off |
-| list loop, routed | meets before the ECO rounds | +0.198 ns after them, and the whole block at +0.148 ns before them | +0.202 ns | `make f140_groups` |
-| SRAM clock lead over the read registers, derates in | at least 0.3 ns, clock edge at most 0.19 ns | 0.317 to 0.448 ns, edge at most 0.043 ns | 0.183 to 0.299 ns | `make REVISION=f140 check_clock_tree_final` |
-| clock tree | at most 2.7 ns insertion, 0.6 ns skew | 2.218 ns, **0.758 ns skew, a miss** | 1.950 ns, 0.529 ns | `make REVISION=f140 check_clock_tree_final` |
-| port registers from the mean arrival | sign-off's 0.5 ns | 0.267 ns | 0.240 ns | sign-off |
-| power on the workload at typical (goal) | at most 16.3 mW | **16.51 mW by sign-off, a miss**; 19.91 mW with the SRAMs counted | 12.71 and 15.61 mW | sign-off, `make sram_energy LEVEL=pkd_f140` |
-| clock power (goal) | at most 6.7 mW | **7.33 mW, a miss** | 5.28 mW | sign-off, [runs/power_breakdown_f140.rst](runs/power_breakdown_f140.rst) |
-| energy per cycle against release 1.3 | at most 1.10 both ways | **1.114 by sign-off, a miss**; 1.093 counted | | `make f140_energy` |
-| static drop | at most 2% | VDD 1.23 mV (0.103%), VSS 0.896 mV (0.075%); 1.48 and 1.08 mV at the counted current (estimate) | 0.812 and 0.566 mV | sign-off |
+| sign-off of the grade | SIGNOFF PASS | SIGNOFF PASS, 30 checks, goals among them | SIGNOFF PASS | `make REVISION=f140 signoff_pkd` |
+| setup and hold, routed, every mode and corner | at least 0 | +0.112 ns (slow), +0.021 ns (fast); the flow's own extraction +0.019 and +0.021 ns | +0.181 ns, +0.048 ns | sign-off |
+| SRAM clock lead over the read registers, derates in | at least 0.3 ns, clock edge at most 0.19 ns | 0.347 to 0.386 ns, edge at most 0.059 ns | 0.183 to 0.299 ns | `make REVISION=f140 check_clock_tree_final` |
+| clock tree | at most 2.7 ns insertion, 0.6 ns skew | 2.046 ns, 0.587 ns skew over registers and SRAMs (0.542 ns by sign-off) | 1.950 ns, 0.529 ns | `make REVISION=f140 check_clock_tree_final` |
+| port registers from the mean arrival | sign-off's 0.5 ns | 0.352 ns | 0.240 ns | sign-off |
+| power on the workload at typical (goal) | at most 16.3 mW | 15.77 mW by sign-off; 19.16 mW with the SRAMs counted | 12.71 and 15.61 mW | sign-off, `make f140_energy` |
+| clock power (goal) | at most 6.7 mW | 6.59 mW, 1.09 mW of it in the 78 latency buffers (1.88 mW in the first tree) | 5.28 mW | sign-off, [runs/power_breakdown_f140.rst](runs/power_breakdown_f140.rst) |
+| energy per cycle against release 1.3 | at most 1.10 both ways | 1.064 by sign-off (112.6 against 105.9 pJ), 1.052 counted | | `make f140_energy` |
+| static drop | at most 2% | VDD 1.27 mV (0.106%), VSS 0.899 mV (0.075%); 1.54 and 1.09 mV at the counted current (estimate) | 0.812 and 0.566 mV | sign-off |
 | DRC, LVS, antennas, equivalence, crossings, gate-level bench | pass | pass | pass | sign-off |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% and 99.59%; 28 of 30 and 20 of 20; 191 of the changed logic's 191 | 100% and 99.53%; 29 of 30 | sign-off, `make f140_mutants` |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% and 99.59%; 28 of 30 and 20 of 20; 191 of the changed logic's 191 (RTL unchanged since b53751d's patches) | 100% and 99.53%; 29 of 30 | sign-off, `make f140_mutants` |
 | scan shift, four-state reset, port resets, floorplan | pass | pass, 902 and 903 flops a chain | pass | `make REVISION=f140 ...` |
 | committed views equal to the rebuild | `rebuilt` | 6 of 6 | 6 of 6 | sign-off |
-| test top `pkd_pair_f140` | SIGNOFF PASS | every check but `levels` (the grade is not signed off); setup +0.059 ns, hold +0.148 ns; **its tree check misses insertion, 2.819 ns against 2.7 ns** | | `make REVISION=f140 pair_signoff` |
-| Liberty views against flat timing | within 3% on every hop | +0.74%, -0.65%, +0.78% at slow, typical and fast | +0.88%, -0.71%, +0.86% | `make REVISION=f140 pair_models` |
+| test top `pkd_pair_f140` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +0.169 ns, hold +0.095 ns; its tree check 2.647 ns from `clk` to the latest register | | `make REVISION=f140 pair_signoff` |
+| Liberty views against flat timing | within 3% on every hop | +0.84%, -0.68%, +0.88% at slow, typical and fast | +0.88%, -0.71%, +0.86% | `make REVISION=f140 pair_models` |
 
 ## Status
 
-The 140 MHz grade `pkd_f140` is routed and has its views and test top, but it is not signed off. Sign-off passes
-every check of the grade but its goals: power is 16.51 mW against 16.3 mW and the clock network's 7.33 mW against
-6.7 mW, both by sign-off's figure, because the grade's tree has more and larger latency and delay buffers than
-release 1.3's ([runs/f140_signoff.rst](runs/f140_signoff.rst), Power). Counted with the SRAMs' access energy its
-energy per cycle is 1.093 times release 1.3's and meets its goal. The project's tree check on the routed grade misses
-the 0.6 ns skew limit at 0.758 ns, whose two ends the grade's tree set on purpose (the early insertion register and
-bank 1's late read registers), and the test top's tree check misses its 2.7 ns insertion limit at 2.819 ns. These
-five items stand in `signoff/pending` with their figures and causes. Every timing group meets at 140 MHz, the list
-loop by 0.198 ns, and the grade's abstract equals release 1.3's. The grade was built in the working checkout after a
-clean-clone run of 4ae1223 stopped at its global route on a legalization fault of the fence, since mended
-([runs/f140_flow.rst](runs/f140_flow.rst)). Release 1.5, one clean-clone `make signoff` with all six levels passing,
-is not made.
+The 140 MHz grade `pkd_f140` and its test top `pkd_pair_f140` give SIGNOFF PASS in the working build (flow of
+commit 3a16af8, views of 3cc1a49), goals included: 15.77 mW on the workload against 16.3 mW, 6.59 mW in the clock
+against 6.7 mW, and 1.064 times release 1.3's energy per cycle by sign-off's figure (1.052 counted). The retuned tree
+([runs/f140_tree.rst](runs/f140_tree.rst)) resizes the tree builder's latency buffers, takes the SRAM clock pins up
+first and delays each bank's read registers to 0.40 ns after their own SRAM with a reserve for routing, so the routed
+tree meets 2.046 ns of insertion and 0.587 ns of skew (13 ps to spare), and the test top 2.647 ns. The grade's second
+ECO round leaves out setup repair, since the resizer stopped there with RSZ-0074 in three builds; the first round meets
+setup by 0.020 ns on its own extraction. Release 1.5, one clean-clone `make signoff RECORD=1 RELEASE=1` with all six
+levels passing and the grade's `--release` runs, is not made; the grade has been built only in the working checkout,
+and its figures have not been repeated from an empty `build/`.
 
 Release 1.4 is signed off: release 1.3 and its metal revision `pkd_eco1`, each with its test top, from a clean clone
 of the release commit 94227af whose `build/` started empty ([runs/release_1.4.rst](runs/release_1.4.rst)). There
@@ -177,6 +177,21 @@ edges after power-up, because a two-state simulator does not apply an asynchrono
 The `map_ready` check of the bench leaves open the edges whose value depends on when the gather issues an end-of-frame
 word, which the ports do not show. The unit table gives logic between two units to the unit that takes most of its
 loads, so its areas and crossings depend on that rule.
+
+The grade's weak points: its sign-off bench lists the case `f140_stages` in place of `table_limits` among its
+twelve runs (`designs/pkd_f140.json`; sign-off takes at most twelve, and `f140_stages` opens with `table_limits`'s
+sequence); sign-off's two surviving mutants on it (16, `u_chain_in.up_frame[0]` in its hold mux, and 27, no reset on
+`u_interp.entry_data`) are argued equivalent from the RTL, not proven; its routed skew meets the limit by 13 ps; and
+its second ECO round repairs no setup.
+
+A reset of the block alone can lose a frame that the interface says it keeps. The map writer's buffer locks are
+cleared by `rst_n` (*Bharani-PKD interface*, Reset), so when the integrator has written frame F+1 whole into buffer 1
+before the reset and the CFAR sends its cells after it, the integrator's next frame for buffer 1 is taken at once and
+overwrites F+1 before it is read. The map writer is the same in every level; this follows from its RTL, and the
+sequence was not simulated here. It is not mended: the lock record would have to keep
+its value through `rst_n` and still be known after power-up, and with `rst_n` the only reset the block cannot tell
+the two apart. A mend needs a reset that only power-up drives, or a rule on the reset's length, and either changes
+the interface.
 
 ## Tools
 
