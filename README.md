@@ -83,6 +83,7 @@ above.
 | setup after placement | at least -0.357 ns | -0.172 ns (SRAM read, ideal clock); list loop +0.543 ns | | [runs/f140_flow.rst](runs/f140_flow.rst) |
 | sign-off of the grade | SIGNOFF PASS | SIGNOFF PASS, 30 checks, goals among them | SIGNOFF PASS | `make REVISION=f140 signoff_pkd` |
 | setup and hold, routed, every mode and corner | at least 0 | +0.112 ns (slow), +0.021 ns (fast); the flow's own extraction +0.019 and +0.021 ns | +0.181 ns, +0.048 ns | sign-off |
+| list loop, routed | meets | +0.362 ns after the ECO rounds (the figure before them was not taken on this build) | +0.202 ns | `make f140_groups` |
 | SRAM clock lead over the read registers, derates in | at least 0.3 ns, clock edge at most 0.19 ns | 0.347 to 0.386 ns, edge at most 0.059 ns | 0.183 to 0.299 ns | `make REVISION=f140 check_clock_tree_final` |
 | clock tree | at most 2.7 ns insertion, 0.6 ns skew | 2.046 ns, 0.587 ns skew over registers and SRAMs (0.542 ns by sign-off) | 1.950 ns, 0.529 ns | `make REVISION=f140 check_clock_tree_final` |
 | port registers from the mean arrival | sign-off's 0.5 ns | 0.352 ns | 0.240 ns | sign-off |
