@@ -371,12 +371,11 @@ others as they were. One header can set the notch and load the tables.
      - while set, cells of Doppler bin 0 give no entry
 
 A header waits at the coordinate port until no cell or end-of-frame word is left between the port and entry assembly,
-so a configuration applies exactly to the cells after it. It does not wait for the result queue or the list. When the
-last cell or end-of-frame word ahead of a waiting header was taken at edge *t*, the header is applied and
-``coord_ready`` is high again at edge *t* + 14 if that word gives an entry or is an end of frame (*t* + 15 on
-``pkd_f140``), and at edge *t* + 8 if the peak test drops the cell (a cell that is no peak, a halo cell or a notched
-cell). A new
-chain-head flag acts on the list in the cycle after the header is applied.
+so a configuration applies exactly to the cells after it. It does not wait for the result queue or the list. The
+header is applied, and ``coord_ready`` is high again, at the latest of these edges over the words ahead of it: *t* + 14
+for a word taken at edge *t* that gives an entry or is an end of frame (*t* + 15 on ``pkd_f140``), and *t* + 8 for a
+cell that the peak test drops (a cell that is no peak, a halo cell or a notched cell). A new chain-head flag acts on
+the list in the cycle after the header is applied.
 
 The result queue holds 16 words, and the gather issues a cell only when a slot is free for it. So a header can still
 wait for ever behind cells that the gather cannot issue: a copy wrongly configured as non-head fills both list banks,
