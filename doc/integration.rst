@@ -199,9 +199,18 @@ the edge at which it is first sampled high again:
      - at edge *r* + 1
 
 One edge with ``rst_n`` sampled low is enough for the synchronizer. An asynchronous ``rst_n`` can change close to an
-edge, though, so we ask for it to be low across at least two edges, which gives one clean sample. The testbenches
-hold it low for five to eight edges in ``func`` and for four with ``test_mode`` high, and shorter resets have not
-been simulated.
+edge, though, so we ask for it to be low across at least two edges, which gives one clean sample.
+
+The length of the reset matters for one record, the map writer's buffer locks. ``pkd_reset_sync`` counts the edges
+with the reset on (its second stage in ``func``, ``rst_n`` itself with ``test_mode`` high) in eight flip-flops that
+shift in ones and clear outside reset. When all eight are set, the reset is a cold reset and clears the record.
+A shorter, warm reset keeps it, so frames written before the reset stay locked until they have been read
+(*Bharani-PKD interface*, Reset and Buffer locking). The chip's power-on reset must hold ``rst_n`` low for at least
+eight edges of a running ``clk``, and a reset of one copy while its neighbours run must be shorter than eight edges.
+A long reset of one copy alone clears the record, and the integrator's next frame can then overwrite a frame that is
+still to be read. The testbenches hold ``rst_n`` low for eight edges at power-up (ten in the four-state check), and
+for four to six edges for a reset of the block alone in ``func`` and four with ``test_mode`` high. Warm resets of one
+to three edges have not been simulated.
 
 The synchronizer's flip-flops power up unknown and are known after three edges with ``rst_n`` low and ``clk``
 running. Until edge *a* + 2 of the first reset the handshake outputs are unknown, so the neighbours must not act on

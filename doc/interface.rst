@@ -8,7 +8,7 @@ behind the ports (peak test, interpolation, sort order) is in the specification,
 Revisions
 ---------
 
-The document covers release 1.3 of ``pkd`` and its metal revision ``pkd_eco1``. They differ in one bit of the
+The document covers release 1.5 of ``pkd`` and its metal revision ``pkd_eco1``. They differ in one bit of the
 configuration header.
 
 .. list-table::
@@ -17,14 +17,14 @@ configuration header.
 
    * - revision
      - header bit 5
-   * - release 1.3
+   * - release 1.5
      - reserved, and ignored
    * - ``pkd_eco1``
      - the static-target notch, which drops the cells of Doppler bin 0 while it is set
 
-Senders keep reserved bits zero, so software written for release 1.3 sees no change on ``pkd_eco1``. In ``func`` with
-the notch clear, ``pkd_eco1`` behaves exactly as release 1.3 at every port and edge. Its latency, throughput and chain
-are those of release 1.3.
+Senders keep reserved bits zero, so software written for release 1.5 sees no change on ``pkd_eco1``. In ``func`` with
+the notch clear, ``pkd_eco1`` behaves exactly as release 1.5 at every port and edge. Its latency, throughput and chain
+are those of release 1.5.
 
 Ports
 -----
@@ -47,7 +47,8 @@ output without passing a register.
    * - ``rst_n``
      - in
      - 1
-     - reset, active low, synchronized inside (bypassed when ``test_mode`` is high)
+     - reset, active low, synchronized inside (bypassed when ``test_mode`` is high); low across eight edges or more
+       it is a cold reset, otherwise a warm reset (see Reset)
    * - ``map_valid``
      - in
      - 1
@@ -164,7 +165,11 @@ the block enters and leaves reset on clock edges. Number the rising edges at whi
 With ``test_mode`` high, as in ``shift``, ``rst_n`` acts on every register directly. The handshake outputs are then
 low after edge *a* and through edge *r*, and the ready outputs are high after edge *r*.
 
-A reset of the block alone (its neighbours keep running) has this outcome.
+A reset with ``rst_n`` sampled low at eight or more edges (*r* − *a* ≥ 8) is a *cold reset*, and a shorter one a
+*warm reset*. The two differ only in the buffer lock record (see Buffer locking), which a cold reset clears and a warm
+reset keeps. Power-up needs a cold reset, with ``clk`` running. A reset of the block alone, while its neighbours keep
+running, must be a warm reset, because the buffers can hold frames still to be read. A warm reset of the block alone
+has this outcome.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +180,7 @@ A reset of the block alone (its neighbours keep running) has this outcome.
    * - map memory
      - keeps its contents; map words in the port register and the write buffers are lost
    * - buffer locks
-     - cleared
+     - kept, except the lock of a buffer whose end-of-frame word is lost (see Buffer locking)
    * - cells and end-of-frame words in flight
      - lost
    * - configuration
@@ -190,7 +195,9 @@ A reset of the block alone (its neighbours keep running) has this outcome.
    * - a word offered on ``chain_in``
      - waits, and is judged by the upstream rules after the reset
 
-So a reset loses the frames whose words were in flight, and the copies above and below lose at most one list each.
+So a warm reset loses the frames whose words were in flight, and the copies above and below lose at most one list
+each. A frame written whole before the reset and not yet read keeps its buffer locked, and its list is made from its
+own tile.
 
 Map write
 ---------
@@ -208,8 +215,18 @@ Buffer locking
 Frames alternate between buffers 0 and 1. A buffer is *in use* from the first write into it until its end-of-frame word
 has passed the gather, that is, until the last read of that frame has been issued. The writer *switches* to buffer B
 when a map word for B follows one for the other buffer. A map word that switches to a buffer still in use waits in the
-port register until the end-of-frame word of that buffer has passed, and ``map_ready`` is low while it waits. The
-first map word after a reset never waits.
+port register until the end-of-frame word of that buffer has passed, and ``map_ready`` is low while it waits.
+
+The block keeps which buffer is in use and which buffer the last word went to. A cold reset clears this record, so the
+first map word after it never waits. A warm reset keeps it, so a frame written before the reset holds its lock until
+its own end-of-frame word passes after the reset, and a word that switches to its buffer waits as before. The one
+exception is an end-of-frame word taken at the coordinate port by edge *a* + 2 (*a* with ``test_mode`` high) whose
+buffer's lock had not ended by then. The reset loses that word, so it ends the lock.
+
+After a warm reset the CFAR therefore goes on as if there had been none, and follows the cells of each frame with its
+end-of-frame word as always. A frame whose end-of-frame word never comes keeps its buffer locked, and the
+integrator's next frame for that buffer waits for ever. To abandon the frames in the buffers, the block needs a cold
+reset, after which the integrator starts again as at power-up.
 
 The integrator must finish writing a frame before the frame's first coordinate word arrives. The block cannot check
 this.
@@ -241,11 +258,11 @@ the word in the port register sets it.
      - high
      - moves into the write buffer
 
-A word's buffer is locked when the word switches to a buffer in use, as described above, and the word is not the first
-since reset. A word taken at edge n is in the port register in the cycle after it, and it moves on in that cycle unless
-its buffer is locked. A full write buffer always writes its oldest word in that cycle, because the bank's read then
-waits (see the meeting points below), so the word finds room. A full write buffer therefore costs exactly one cycle of
-``map_ready`` low, and a word stays in the port register longer only while its buffer is locked.
+A word's buffer is locked when the word switches to a buffer in use, as described above. A word taken at edge n is in
+the port register in the cycle after it, and it moves on in that cycle unless its buffer is locked. A full write
+buffer always writes its oldest word in that cycle, because the bank's read then waits (see the meeting points below),
+so the word finds room. A full write buffer therefore costs exactly one cycle of ``map_ready`` low, and a word stays in
+the port register longer only while its buffer is locked.
 
 A lock ends at the end of the cycle after the one in which the gather issues the buffer's end-of-frame word. An
 end-of-frame word taken at the coordinate port at edge e that finds no other cell or end-of-frame word in the block
@@ -324,7 +341,7 @@ Bits 15:14 of ``coord_data`` give the kind of word. Reserved bits are ignored, a
    * - configuration header
      - ``10``
      - bit 6 load tables, bit 5 notch (``pkd_eco1``), bit 4 chain head, bits 3:0 tile ID; bits 13:7 reserved, and
-       bit 5 in release 1.3
+       bit 5 in release 1.5
    * - configuration payload
      - ``11``
      - bits 7:0 one table point, signed Q1.7; bits 13:8 reserved
@@ -534,7 +551,7 @@ Latency and cycle timing by level
      - clock in ``func``
      - ``latency_cycles``
      - cycles to the entry in its list bank
-   * - release 1.3
+   * - release 1.5
      - 120 MHz
      - 14
      - 14
@@ -551,7 +568,7 @@ Latency and cycle timing by level
 The end-of-frame word closes the bank in the cycle in which the frame's last entry lands, so ``latency_cycles`` counts
 the interpolator's cycle but not the insertion register's. The 18-cycle limit applies to the count to the bank.
 
-With the notch clear, ``pkd_eco1`` has the cycle behaviour of release 1.3 at every port (see Revisions). ``pkd_f140``
+With the notch clear, ``pkd_eco1`` has the cycle behaviour of release 1.5 at every port (see Revisions). ``pkd_f140``
 gives the same lists as ``pkd_eco1`` and differs from it at two points.
 
 * Every local entry leaves the interpolator one cycle later. A configuration header waits for the entries ahead of it,

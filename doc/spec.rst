@@ -227,6 +227,11 @@ their data inputs. A third stage drives the asynchronous reset of the other regi
 changes between clock edges because of a reset. In ``test_mode`` the synchronizer is bypassed and ``rst_n`` acts on all
 registers directly.
 
+A reset that holds ``rst_n`` low for eight edges or more is a cold reset, as at power-up, and a shorter one a warm
+reset, as for the block alone. Eight flip-flops in ``pkd_reset_sync`` count the edges. Only the map writer's buffer
+lock record tells the two apart: a cold reset clears it, and a warm reset keeps it, since the buffers may hold frames
+that are still to be read, and ends only the lock whose end-of-frame word the reset loses.
+
 Scan
 ----
 

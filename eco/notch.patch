@@ -1,6 +1,6 @@
 --- a/rtl/pkd.sv
 +++ b/rtl/pkd.sv
-@@ -98,6 +98,7 @@
+@@ -105,6 +105,7 @@
      wire         entry_valid;
      wire [3:0]   cfg_tile;
      wire         cfg_head;
@@ -8,7 +8,7 @@
      wire [263:0] cfg_range_table;
      wire [263:0] cfg_doppler_table;
  
-@@ -119,6 +120,7 @@
+@@ -126,6 +127,7 @@
          .entry_valid       (entry_valid),
          .cfg_tile          (cfg_tile),
          .cfg_head          (cfg_head),
@@ -16,7 +16,7 @@
          .cfg_range_table   (cfg_range_table),
          .cfg_doppler_table (cfg_doppler_table)
      );
-@@ -317,6 +319,7 @@
+@@ -324,6 +326,7 @@
          .clk                (clk),
          .rst_n_core         (rst_n_core),
          .scan_en            (scan_en),

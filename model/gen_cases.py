@@ -814,6 +814,90 @@ def reset_lower(seed):
     return case
 
 
+# Warm resets with both buffers written. The bench that runs these follows the buffer locks through a warm reset
+# (tests/reset_locks/map_port.patch), and sign-off takes twelve runs at most, so they run on their own
+# (make reset_locks).
+
+TILE_WORDS = model.RANGES * model.PAIRS
+
+
+def spaced_cells(case, buffer, cells, idle, after_map=None):
+    """Cells with idle(i) idle cycles before the i-th, after map word after_map has been taken."""
+    if after_map is not None:
+        case.wait("coord", map=after_map)
+    for index, (r, c) in enumerate(cells):
+        gap = idle(index) if index else 0
+        if gap:
+            case.wait("coord", delay=gap)
+        case.coord(model.cell_word(buffer, r, c))
+
+
+def warm_reset_between_frames(case, settings, tiles):
+    """Frames 0 and 1 written, frame 2's first word waiting for buffer 0, 200 cells of frame 0, and a warm reset
+    of four edges two cycles after the last of them. Frame 0's end of frame follows the new header."""
+    case.configure(settings, load_tables=False)
+    case.write_tile(0, tiles[0])
+    case.write_tile(1, tiles[1])
+    first, rest = tiles[2].words(0)[:1], tiles[2].words(0)[1:]
+    case.map_write(*first[0])
+    case.cells(0, flagged_cells(case, tiles[0], 10, 190))
+    case.block_reset(4, coord=case.count["coord"], delay=2)
+    case.lose(0)
+    case.lose(2)
+
+    case.wait("coord", resets=1)
+    case.configure(settings, load_tables=False)
+    case.eof(0)
+    for address, data in rest:
+        case.map_write(address, data)
+
+
+def reset_locks(seed):
+    case = Case("reset_locks", "warm reset with frame 1 unread, then five frames slower than the map writes", seed)
+    case.param("map_interval", 2)
+    case.param("watchdog", 90000)
+    rng = case.rng
+    settings = model.Config(tile=5, head=True)
+    tiles = [Tile(rng) for _ in range(8)]
+    warm_reset_between_frames(case, settings, tiles)
+
+    case.comment("frames 1 to 5, 1,500 cells each with five idle cycles between them; the integrator writes on")
+    written = {2: 3 * TILE_WORDS}
+    for frame in range(1, 6):
+        buffer = frame & 1
+        cells = flagged_cells(case, tiles[frame], 40, 1460)
+        spaced_cells(case, buffer, cells, lambda index: 5, after_map=written.get(frame))
+        case.eof(frame)
+        case.write_tile(buffer, tiles[frame + 2])
+        written[frame + 2] = case.count["map"]
+    return case
+
+
+def reset_locks_fast(seed):
+    case = Case("reset_locks_fast", "warm reset with frame 1 unread, and map words at one a cycle", seed)
+    case.param("map_interval", 1)
+    case.param("watchdog", 60000)
+    rng = case.rng
+    settings = model.Config(tile=9, head=True)
+    tiles = [Tile(rng) for _ in range(4)]
+    warm_reset_between_frames(case, settings, tiles)
+
+    case.comment("frames 1 to 3, 1,500 cells each with 0 to 3 idle cycles between them")
+    written = {2: 3 * TILE_WORDS}
+    for frame in range(1, 4):
+        buffer = frame & 1
+        cells = flagged_cells(case, tiles[frame], 40, 1460)
+        spaced_cells(case, buffer, cells, lambda index: rng.randint(0, 3), after_map=written.get(frame))
+        case.eof(frame)
+        if frame == 1:
+            case.write_tile(1, tiles[3])
+            written[3] = case.count["map"]
+    return case
+
+
+RESET_LOCK_RUNS = [(31, reset_locks), (32, reset_locks_fast)]
+
+
 def random_run(seed):
     case = Case("random", "random maps, cells, configuration and back-pressure over several frames", seed)
     rng = case.rng
@@ -1155,7 +1239,8 @@ def f140_stages(seed):
     case.upstream_list(7, upstream_entries(case, 3, 30))
 
     case.comment("frame 8: a block reset three cycles after the last cell of a burst of peaks, with a token in")
-    case.comment("every stage of the interpolator; frames 9 and 10 then carry a few peaks in each buffer")
+    case.comment("every stage of the interpolator; frame 8's end of frame follows the new header, and frames 9 and 10")
+    case.comment("then carry a few peaks in each buffer")
     case.wait("coord", out=case.drained_words(), delay=5)
     case.configure(model.Config(tile=11, head=True), load_tables=False)
     tile = Tile(rng)
@@ -1167,7 +1252,11 @@ def f140_stages(seed):
     case.wait("coord", resets=1, delay=40)
     settings = model.Config(tile=12, head=True, range_table=random_table(rng), doppler_table=random_table(rng))
     case.configure(settings)
-    case.wait("map", resets=1)
+    case.eof(8)
+    case.lose(8)
+    # Buffer 0 stays locked until frame 8's end of frame passes, and the locked bench's map port model clears the
+    # locks at every reset, so the map words wait for that end of frame.
+    case.wait("map", coord=case.count["coord"], resets=1)
     for frame, buffer in ((9, 1), (10, 0)):
         tile = Tile(rng)
         cells = scattered_peaks(case, tile, 4)
@@ -1606,7 +1695,7 @@ def main():
         return 0
 
     differ = []
-    for seed, run in list(enumerate(RUNS + PAIR_RUNS, start=1)) + ECO1_RUNS + F140_RUNS:
+    for seed, run in list(enumerate(RUNS + PAIR_RUNS, start=1)) + ECO1_RUNS + F140_RUNS + RESET_LOCK_RUNS:
         case = run(seed)
         path = os.path.join(args.out, f"{case.name}.case")
         text = case.text()

@@ -185,6 +185,8 @@ class MapMemory:
 
 BANKS = 8
 WRITE_BUFFER_DEPTH = 4
+# rst_n low for at least this many rising edges is a cold reset, and for fewer a warm reset
+COLD_RESET_EDGES = 8
 
 
 def bank_of_addr(addr12):
@@ -192,31 +194,40 @@ def bank_of_addr(addr12):
 
 
 class MapPort:
-    """The map port register, the buffer locks and the fill of each bank's write buffer, stepped once a cycle."""
+    """The map port register, the buffer locks and the fill of each bank's write buffer, stepped once a cycle.
+
+    A cold reset clears the lock record. A warm reset keeps it, but releases a buffer whose end-of-frame word was
+    taken at the coordinate port and had not yet been issued by the gather, since the reset loses that word.
+    """
 
     def __init__(self):
-        self.reset()
+        self.reset(cold=True)
 
-    def reset(self):
+    def reset(self, cold=False):
         self.held = None
-        self.first_word = True
-        self.last_buffer = 0
-        self.in_use = [False, False]
         self.buffered = [0] * BANKS
+        if cold:
+            self.last_buffer = 0
+            self.in_use = [False, False]
+        else:
+            for buffer in self.eof_pending:
+                self.in_use[buffer] = False
+        self.eof_pending = set()
 
     def locked(self, buffer):
-        return not self.first_word and buffer != self.last_buffer and self.in_use[buffer]
+        return buffer != self.last_buffer and self.in_use[buffer]
 
     def ready(self):
         if self.held is None:
             return True
         return not self.locked(self.held >> 11) and self.buffered[bank_of_addr(self.held)] < WRITE_BUFFER_DEPTH
 
-    def cycle(self, valid=False, address=0, reads=0, release=None):
+    def cycle(self, valid=False, address=0, reads=0, release=None, eof_taken=None):
         """One cycle: map_ready from the state at its start, then the state at its end.
 
-        reads is the mask of banks that the gather reads in the cycle, and release the buffer whose end-of-frame word
-        stands in the gather's issue register.
+        reads is the mask of banks that the gather reads in the cycle, release the buffer whose end-of-frame word
+        stands in the gather's issue register, and eof_taken the buffer of an end-of-frame word that the coordinate
+        port takes at the cycle's end.
         """
         ready = self.ready()
         for bank in range(BANKS):
@@ -232,12 +243,14 @@ class MapPort:
 
         if release is not None:
             self.in_use[release] = False
+            self.eof_pending.discard(release)
+        if eof_taken is not None:
+            self.eof_pending.add(eof_taken)
         if moving:
             buffer = self.held >> 11
             self.buffered[bank_of_addr(self.held)] += 1
             self.in_use[buffer] = True
             self.last_buffer = buffer
-            self.first_word = False
             self.held = None
         if valid and ready:
             self.held = address

@@ -332,8 +332,7 @@ def test_map_ready_table():
     expect(port.ready(), True, "empty port register")
 
     port.held = m.addr(1, 4, 6)
-    expect(port.ready(), True, "first word after reset")
-    port.first_word = False
+    expect(port.ready(), True, "first word after a cold reset")
     port.last_buffer = 0
     port.in_use = [True, True]
     expect(port.ready(), False, "word switching to a buffer in use")
@@ -371,6 +370,40 @@ def test_map_ready_full_write_buffer_costs_one_cycle():
     words = [m.addr(0, 0, 2 * pair) for pair in range(16)]
     readies = offer_words(port, words, 14, reads=lambda port: 1 if port.buffered[0] < 4 else 0)
     expect(readies, [True] * 5 + [False, True, True] * 3, "map_ready")
+
+
+def test_warm_reset_keeps_the_locks():
+    # Frame 0 in buffer 0 is being read and frame 1 in buffer 1 is still to be read when the block alone is reset.
+    # Frame 2's first word waits for buffer 0 after the reset, and frame 3's first word for buffer 1.
+    port = m.MapPort()
+    offer_words(port, [m.addr(0, 1, 0), m.addr(1, 1, 0)], 3)
+    port.reset()
+    expect(port.in_use, [True, True], "locks after a warm reset")
+    readies = offer_words(port, [m.addr(0, 2, 0), m.addr(0, 2, 1)], 4, releases={3: 0})
+    expect(readies, [True, False, False, True], "map_ready after a warm reset")
+    port.held = m.addr(1, 3, 0)
+    expect(port.ready(), False, "frame 3's first word while frame 1 is unread")
+
+
+def test_warm_reset_releases_a_lost_end_of_frame():
+    # Frame 0's end of frame is taken and then lost with the reset, so buffer 0 is released. Frame 1's end of
+    # frame is issued before the reset and its lock ends then.
+    port = m.MapPort()
+    offer_words(port, [m.addr(0, 1, 0), m.addr(1, 1, 0)], 3)
+    port.cycle(eof_taken=0)
+    port.cycle(eof_taken=1)
+    port.cycle(release=1)
+    expect(port.eof_pending, {0}, "end of frame in flight")
+    port.reset()
+    expect(port.in_use, [False, False], "locks after a warm reset that lost frame 0's end of frame")
+    expect(port.eof_pending, set(), "ends of frame in flight after the reset")
+
+
+def test_cold_reset_clears_the_locks():
+    port = m.MapPort()
+    offer_words(port, [m.addr(0, 1, 0), m.addr(1, 1, 0)], 3)
+    port.reset(cold=True)
+    expect((port.in_use, port.last_buffer), ([False, False], 0), "lock record after a cold reset")
 
 
 def test_map_port_refuses_a_read_of_a_full_bank():

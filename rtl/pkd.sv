@@ -47,13 +47,15 @@ module pkd #(
     // reset
     wire port_clear;
     wire rst_n_core;
+    wire cold_reset;
 
     pkd_reset_sync u_reset_sync (
         .clk        (clk),
         .rst_n      (rst_n),
         .test_mode  (test_mode),
         .port_clear (port_clear),
-        .rst_n_core (rst_n_core)
+        .rst_n_core (rst_n_core),
+        .cold_reset (cold_reset)
     );
 
     // map writer
@@ -71,11 +73,16 @@ module pkd #(
         .clk            (clk),
         .rst_n_core     (rst_n_core),
         .port_clear     (port_clear),
+        .cold_reset     (cold_reset),
         .scan_en        (scan_en),
         .map_valid      (map_valid),
         .map_ready      (map_ready),
         .map_addr       (map_addr),
         .map_data       (map_data),
+        .coord_valid    (coord_valid),
+        .coord_ready    (coord_ready),
+        .coord_kind     (coord_data[15:14]),
+        .coord_buffer   (coord_data[0]),
         .release_valid  (release_valid),
         .release_buffer (release_buffer),
         .write_pop      (write_pop),

@@ -1,19 +1,26 @@
 // Map write port: takes map words into a port register and sorts them into the eight banks' write buffers.
 // A word that switches to a buffer whose frame is still being gathered waits in the port register with
-// map_ready low, until the gather passes that frame's end-of-frame word. map_ready is a register, so its
-// next value is worked out from the next state of the port register, the locks and the buffers.
+// map_ready low, until the gather passes that frame's end-of-frame word. The lock record survives a warm reset,
+// so frames written before it stay locked. map_ready is a register, so its next value is worked out from the
+// next state of the port register, the locks and the buffers.
 `default_nettype none
 
 module pkd_map_writer (
     input  wire         clk,
     input  wire         rst_n_core,
     input  wire         port_clear,
+    input  wire         cold_reset,
     input  wire         scan_en,
 
     input  wire         map_valid,
     output logic        map_ready,
     input  wire  [11:0] map_addr,
     input  wire  [31:0] map_data,
+
+    input  wire         coord_valid,
+    input  wire         coord_ready,
+    input  wire  [1:0]  coord_kind,
+    input  wire         coord_buffer,
 
     input  wire         release_valid,
     input  wire         release_buffer,
@@ -31,9 +38,9 @@ module pkd_map_writer (
     logic [11:0] port_addr;
     logic [31:0] port_data;
 
-    logic        first_word;
     logic        last_buffer;
     logic [1:0]  in_use;
+    logic [1:0]  eof_pending;
 
     logic [7:0]  full_next;
 
@@ -49,7 +56,7 @@ module pkd_map_writer (
     assign port_buffer = port_addr[11];
     assign port_bank = {port_addr[6:5], port_addr[0]};
     assign port_row = {port_addr[11], port_addr[10:7], port_addr[4:1]};
-    assign lock_ok = first_word | (port_buffer == last_buffer) | ~in_use[port_buffer];
+    assign lock_ok = (port_buffer == last_buffer) | ~in_use[port_buffer];
     assign room = ~write_full[port_bank] | write_pop[port_bank];
     assign port_move = port_valid & lock_ok & room;
     assign take = map_valid & map_ready;
@@ -72,24 +79,31 @@ module pkd_map_writer (
 
     // buffer locks
     logic [1:0] released;
+    logic [1:0] eof_taken;
     logic [1:0] in_use_next;
     logic       last_buffer_next;
-    logic       first_word_next;
 
     assign released = {release_valid & release_buffer, release_valid & ~release_buffer};
+    assign eof_taken = {2{coord_valid & coord_ready & (coord_kind == 2'b01)}} & {coord_buffer, ~coord_buffer};
     assign in_use_next = (in_use & ~released) | ({2{port_move}} & {port_buffer, ~port_buffer});
     assign last_buffer_next = port_move ? port_buffer : last_buffer;
-    assign first_word_next = first_word & ~port_move;
 
-    always_ff @(posedge clk or negedge rst_n_core) begin
-        if (!rst_n_core) begin
-            first_word <= 1'b1;
+    // The record has no asynchronous reset. A warm reset keeps it, because the buffers may hold frames that are
+    // still to be read, and releases only a buffer whose end-of-frame word is in flight and lost with the reset.
+    // eof_pending follows those words from the coordinate port to the gather's issue register. port_clear leads
+    // the core's reset by one edge, at which the port can still take a word, so that word is released too.
+    always_ff @(posedge clk) begin
+        if (cold_reset) begin
             last_buffer <= 1'b0;
             in_use <= 2'b00;
+            eof_pending <= 2'b00;
+        end else if (port_clear) begin
+            in_use <= in_use & ~(eof_pending | eof_taken);
+            eof_pending <= 2'b00;
         end else begin
-            first_word <= first_word_next;
             last_buffer <= last_buffer_next;
             in_use <= in_use_next;
+            eof_pending <= (eof_pending & ~released) | eof_taken;
         end
     end
 
@@ -103,10 +117,9 @@ module pkd_map_writer (
 
     assign incoming_buffer = map_addr[11];
     assign incoming_ok = ~full_next[{map_addr[6:5], map_addr[0]}]
-                         & (first_word_next | (incoming_buffer == last_buffer_next) | ~in_use_next[incoming_buffer]);
+                         & ((incoming_buffer == last_buffer_next) | ~in_use_next[incoming_buffer]);
     assign held_ok = ~port_valid | port_move
-                     | (~full_next[port_bank]
-                        & (first_word_next | (port_buffer == last_buffer_next) | ~in_use_next[port_buffer]));
+                     | (~full_next[port_bank] & ((port_buffer == last_buffer_next) | ~in_use_next[port_buffer]));
     assign ready_next = take ? incoming_ok : held_ok;
 
     // Cleared through D by the synchronized reset and never reset asynchronously,

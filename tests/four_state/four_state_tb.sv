@@ -216,8 +216,8 @@ module four_state_tb;
         chain_out_ready <= (cycle % 4) != 3;
 
     initial begin
-        // reset from power-up, clock running
-        repeat (6) @(posedge clk);
+        // cold reset from power-up, clock running: eight edges or more clear the buffer lock record
+        repeat (10) @(posedge clk);
         rst_n <= 1'b1;
         repeat (4) @(posedge clk);
 
@@ -243,6 +243,7 @@ module four_state_tb;
         send_eof(1);
         while (words < K + 8)
             @(posedge clk);
+        // a warm reset, which keeps the lock record
         rst_n <= 1'b0;
         repeat (4) @(posedge clk);
         rst_n <= 1'b1;

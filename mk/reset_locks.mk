@@ -1,0 +1,20 @@
+# Warm resets with both buffers written, at each level, included by mk/ci.mk
+#
+# The cases tests/cases/reset_locks*.case run on a copy of the bench whose map port model keeps the lock record
+# through a warm reset (tests/reset_locks/map_port.patch). Sign-off's bench takes the twelve runs of each design file.
+
+.PHONY: reset_locks reset_locks_fault
+
+reset_locks: eco1_rtl f140_rtl
+	tests/reset_locks/run.sh designs/pkd.json build/reset_locks/pkd
+	tests/reset_locks/run.sh designs/pkd_eco1.json build/reset_locks/pkd_eco1
+	tests/reset_locks/run.sh designs/pkd_f140.json build/reset_locks/pkd_f140
+
+# The same runs on a copy whose warm reset clears the lock record must both fail.
+reset_locks_fault:
+	@mkdir -p build/reset_locks
+	@if tests/reset_locks/run.sh designs/pkd.json build/reset_locks/fault tests/reset_locks/locks_cleared.patch \
+		> build/reset_locks/fault.log 2>&1; then echo "reset_locks passed a design whose warm reset clears the locks"; exit 1; fi
+	@grep "BENCH FAIL" build/reset_locks/fault.log
+	@grep -q "2 runs in .* 2 failed" build/reset_locks/fault.log || { echo "a run passed on the spoiled design"; exit 1; }
+	@echo "reset_locks fails on the spoiled design, as it should"
