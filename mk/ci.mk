@@ -34,7 +34,7 @@ check_port_resets_fault: $(B)/5_place.odb
 
 # What CI runs, in order of cost: the model, the cases, lint, the unit benches, sign-off's function checks of each
 # level, the flow through placement with its checks, the grade's flow through global placement, and the early runs.
-ci: model_test cases-check lint list_unit interp_unit function pair_function reset_locks reset_locks_fault eco1_function eco1_mutants f140_function f140_mutants f140_abstract f140_abstract_fault flow_ci f140_flow_ci check_port_resets check_port_resets_fault scan_shift scan_shift_fault four_state four_state_fault pair_early
+ci: model_test cases-check lint list_unit interp_unit function pair_function reset_locks reset_locks_fault reset_lock_mutants eco1_function eco1_mutants f140_function f140_mutants f140_abstract f140_abstract_fault flow_ci f140_flow_ci check_port_resets check_port_resets_fault scan_shift scan_shift_fault four_state four_state_fault pair_early
 
 # Every level from its sources to GDS, sign-off of all four levels, the project's own checks, and the checksums of
 # the stage files and the host record for the run record. It takes hours and runs outside CI. After pkd's views,

@@ -18,3 +18,18 @@ reset_locks_fault:
 	@grep "BENCH FAIL" build/reset_locks/fault.log
 	@grep -q "2 runs in .* 2 failed" build/reset_locks/fault.log || { echo "a run passed on the spoiled design"; exit 1; }
 	@echo "reset_locks fails on the spoiled design, as it should"
+
+# fixed mutants of the lock record and the cold-reset count, each caught by the reset_locks runs
+.PHONY: reset_lock_mutants reset_lock_mutants_fault
+reset_lock_mutants:
+	$(PYTHON) scripts/reset_lock_mutants.py --work build/reset_locks/mutants
+
+# The same check with a mutant that changes nothing added must report it as a survivor and fail.
+reset_lock_mutants_fault:
+	@mkdir -p build/reset_locks
+	@if $(PYTHON) scripts/reset_lock_mutants.py --fault --work build/reset_locks/mutants_fault \
+		> build/reset_locks/mutants_fault.log 2>&1; then echo "reset_lock_mutants passed an equivalent mutant"; exit 1; fi
+	@grep -E "^(SURVIVED|RESET_LOCK_MUTANTS|FAIL)" build/reset_locks/mutants_fault.log
+	@grep -q "^SURVIVED  equivalent" build/reset_locks/mutants_fault.log \
+		|| { echo "the equivalent mutant was not reported as a survivor"; exit 1; }
+	@echo "reset_lock_mutants fails with an equivalent mutant, as it should"

@@ -895,7 +895,95 @@ def reset_locks_fast(seed):
     return case
 
 
-RESET_LOCK_RUNS = [(31, reset_locks), (32, reset_locks_fast)]
+def reset_locks_lost(seed):
+    case = Case("reset_locks_lost", "a warm reset of seven edges that loses an end of frame, and a cold reset of "
+                "eight with frames unread", seed)
+    case.param("map_interval", 1)
+    case.param("watchdog", 60000)
+    rng = case.rng
+    settings = model.Config(tile=3, head=True)
+    case.configure(settings, load_tables=False)
+    tiles = [Tile(rng) for _ in range(14)]
+    counts = [(6, 20)] * 4 + [(17, 0), (40, 1000), (20, 200), (20, 200)] + [(6, 20)] * 6
+    cells = [flagged_cells(case, tile, peaks, others) for tile, (peaks, others) in zip(tiles, counts)]
+
+    case.write_tile(0, tiles[0], cells[0])
+    case.write_tile(1, tiles[1], cells[1])
+    case.cells(0, cells[0])
+    case.eof(0)
+    case.write_tile(0, tiles[2], cells[2])
+    case.cells(1, cells[1])
+    case.eof(1)
+    case.write_tile(1, tiles[3], cells[3])
+
+    case.comment("downstream stalls once lists 0 and 1 are out, so lists 2 and 3 hold both banks, frame 4's")
+    case.comment("results fill the queue and its end of frame waits at the port while frame 6's first word waits")
+    case.comment("for buffer 0; the warm reset loses that end of frame and must release buffer 0")
+    case.wait("control", out=case.drained_words())
+    case.setting("stall_out", 100)
+    case.cells(0, cells[2])
+    case.eof(2)
+    case.cells(1, cells[3])
+    case.eof(3)
+    case.write_tile(0, tiles[4], cells[4])
+    case.write_tile(1, tiles[5], cells[5])
+    case.cells(0, cells[4])
+    case.eof(4)
+    words6 = tiles[6].words(0, cells[6])
+    case.block_reset(7, map=case.count["map"] + 1, coord=case.count["coord"], delay=20)
+    case.setting("stall_out", 0)
+    for frame in (2, 3, 4, 6):
+        case.lose(frame)
+
+    case.comment("frame 5 was written before the reset and is read after it, while frames 6 and 7 are written")
+    case.wait("coord", resets=1)
+    case.configure(settings, load_tables=False)
+    for address, data in words6:
+        case.map_write(address, data)
+    spaced_cells(case, 1, cells[5], lambda index: 2)
+    case.eof(5)
+    case.write_tile(1, tiles[7], cells[7])
+    spaced_cells(case, 0, cells[6], lambda index: 0, after_map=case.count["map"] - len(tiles[7].words(1, cells[7])))
+    case.eof(6)
+    case.cells(1, cells[7])
+    case.eof(7)
+
+    case.comment("frame 8's end of frame is taken at the last edge before the ports close for a warm reset of four")
+    case.comment("edges (a + 2), so the reset loses it and must release buffer 0; frame 9 stays locked and is read")
+    case.comment("after the reset")
+    case.write_tile(0, tiles[8], cells[8])
+    case.write_tile(1, tiles[9], cells[9])
+    case.wait("coord", coord=case.count["coord"], delay=300)
+    case.cells(0, cells[8])
+    last_cell = case.count["coord"]
+    case.block_reset(4, coord=last_cell, delay=3)
+    case.wait("coord", coord=last_cell, delay=5)
+    case.eof(8)
+    case.lose(8)
+    case.wait("map", resets=2)
+    case.write_tile(0, tiles[10], cells[10])
+    case.wait("coord", resets=2)
+    case.configure(settings, load_tables=False)
+    case.cells(1, cells[9], wait_map=False)
+    case.eof(9)
+    case.cells(0, cells[10])
+    case.eof(10)
+
+    case.comment("frames 11 and 12 are written and never read; a cold reset of eight edges abandons them, and frame")
+    case.comment("13 goes into buffer 1 without waiting")
+    case.write_tile(1, tiles[11], cells[11])
+    case.write_tile(0, tiles[12], cells[12])
+    case.block_reset(8, map=case.count["map"], coord=case.count["coord"], delay=200)
+    case.wait("map", resets=3)
+    case.write_tile(1, tiles[13], cells[13])
+    case.wait("coord", resets=3)
+    case.configure(settings, load_tables=False)
+    case.cells(1, cells[13])
+    case.eof(13)
+    return case
+
+
+RESET_LOCK_RUNS = [(31, reset_locks), (32, reset_locks_fast), (33, reset_locks_lost)]
 
 
 def random_run(seed):

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/../.."
 design=$1
 out=$(realpath -m "$2")
 rtl_patch=${3:-}
-runs=(reset_locks reset_locks_fast)
+runs=(reset_locks reset_locks_fast reset_locks_lost)
 
 root=$out/root
 rm -rf "$root"
