@@ -896,15 +896,15 @@ def reset_locks_fast(seed):
 
 
 def reset_locks_lost(seed):
-    case = Case("reset_locks_lost", "a warm reset of seven edges that loses an end of frame, and a cold reset of "
-                "eight with frames unread", seed)
+    case = Case("reset_locks_lost", "warm resets that lose an end of frame in the block, at edge a + 2 and at edge "
+                "a with test_mode high, the longest warm reset and the shortest cold reset", seed)
     case.param("map_interval", 1)
     case.param("watchdog", 60000)
     rng = case.rng
     settings = model.Config(tile=3, head=True)
     case.configure(settings, load_tables=False)
-    tiles = [Tile(rng) for _ in range(14)]
-    counts = [(6, 20)] * 4 + [(17, 0), (40, 1000), (20, 200), (20, 200)] + [(6, 20)] * 6
+    tiles = [Tile(rng) for _ in range(16)]
+    counts = [(6, 20)] * 4 + [(17, 0), (40, 1000), (20, 200), (20, 200)] + [(6, 20)] * 8
     cells = [flagged_cells(case, tile, peaks, others) for tile, (peaks, others) in zip(tiles, counts)]
 
     case.write_tile(0, tiles[0], cells[0])
@@ -969,17 +969,36 @@ def reset_locks_lost(seed):
     case.cells(0, cells[10])
     case.eof(10)
 
-    case.comment("frames 11 and 12 are written and never read; a cold reset of eight edges abandons them, and frame")
-    case.comment("13 goes into buffer 1 without waiting")
+    case.comment("frame 11's end of frame is taken at edge a of a warm reset with test_mode high, so the reset loses")
+    case.comment("it and must release buffer 1, which frame 13 then takes")
     case.write_tile(1, tiles[11], cells[11])
-    case.write_tile(0, tiles[12], cells[12])
-    case.block_reset(8, map=case.count["map"], coord=case.count["coord"], delay=200)
+    case.wait("coord", coord=case.count["coord"], delay=300)
+    case.cells(1, cells[11])
+    last_cell = case.count["coord"]
+    case.wait("control", coord=last_cell, delay=3)
+    case.setting("test_mode", 1)
+    case.block_reset(4)
+    case.wait("control", resets=3, delay=5)
+    case.setting("test_mode", 0)
+    case.wait("coord", coord=last_cell, delay=3)
+    case.eof(11)
+    case.lose(11)
+
+    case.comment("frames 12 and 13 are written and never read; a cold reset of eight edges abandons them, and the")
+    case.comment("frames after it, numbered 15 and 0, go into buffers 1 and 0 without waiting")
     case.wait("map", resets=3)
+    case.write_tile(0, tiles[12], cells[12])
     case.write_tile(1, tiles[13], cells[13])
-    case.wait("coord", resets=3)
+    case.block_reset(8, map=case.count["map"], coord=case.count["coord"], resets=3, delay=200)
+    case.wait("map", resets=4)
+    case.write_tile(1, tiles[14], cells[14])
+    case.write_tile(0, tiles[15], cells[15])
+    case.wait("coord", resets=4)
     case.configure(settings, load_tables=False)
-    case.cells(1, cells[13])
-    case.eof(13)
+    case.cells(1, cells[14])
+    case.eof(15)
+    case.cells(0, cells[15])
+    case.eof(0)
     return case
 
 
