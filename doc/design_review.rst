@@ -16,6 +16,9 @@ by edge with ``pkd_eco1`` under reset in mid-traffic, long back-pressure on the 
 of its own. The chain-out slice's change and the compare per bank came after that reading, and F3 to F5 come from a
 second reviewer's reading of those two changes, with an unbounded proof of the chain-out slice against release 1.3's,
 a bounded check of the list at four entries and 224 simulations compared port by port (scratch work, not kept here).
+W1 is a fault of release 1.3 found with two warm-reset sequences on every level, and W2 to W4 come from a reading of
+its mend (the cold and warm reset, release 1.5) by a reviewer with no part in it, who ran directed simulations of
+reset lengths 1 to 9 with ends of frame around edge *a* in both modes (scratch work, not kept here).
 
 Bench runs are named by their ``+test`` value in ``designs/pkd.json``, or in ``designs/pkd_eco1.json`` and
 ``designs/pkd_f140.json`` for the revision and the grade.
@@ -312,3 +315,36 @@ Bench runs are named by their ``+test`` value in ``designs/pkd.json``, or in ``d
      - Kept, since ``dn_data`` changes only during a drain and at bank 0's head. Loading on ``take`` alone would give
        the same ports. The grade's sign-off power includes the toggles.
      - ``power`` of ``pkd_f140``
+   * - W1
+     - A chain-head copy has frame 0 in buffer 0 and frame 1 in buffer 1, frame 2's first word waits for buffer 0, and
+       the block alone is reset for four edges after 200 of frame 0's cells. The reset cleared the locks, so frame
+       3's first word went into buffer 1 while frame 1 was read, and frame 1's late end of frame then cleared frame
+       3's lock. With the CFAR slower than the map writes, lists 1, 3 and 5 differ from their tiles in 21, 23 and 17
+       of 24 words.
+     - high
+     - ``rst_n`` low for eight edges or more is a cold reset, which clears the lock record. A shorter, warm reset keeps
+       it and ends only the lock of a buffer whose end-of-frame word it loses. The interface gives the rule (Reset,
+       Buffer locking) and the integration notes the reset lengths.
+     - ``make reset_locks`` (``reset_locks``, ``reset_locks_fast``, ``reset_locks_lost`` at each level),
+       ``make reset_lock_mutants``, model test
+   * - W2
+     - In the mend's first form the warm reset acted from the core's reset. With ``test_mode`` high an end-of-frame
+       word taken at edge *a* is lost, but it never reached the pending record, and buffer 0 stayed locked for good.
+     - medium
+     - The warm reset acts from ``port_clear``, and it also ends the lock of a word taken at that edge (edge *a* + 2 in
+       ``func``, *a* with ``test_mode`` high).
+     - ``reset_locks_lost`` (ends of frame taken at *a* + 2 and, in test mode, at *a*), mutant ``last_edge_missed``
+   * - W3
+     - Shift and capture leave scan data in the lock record, which a warm reset keeps, so the map port can wait for
+       ever after test.
+     - low
+     - The interface and the integration notes ask for a cold reset after scan test.
+     - none (a specification rule)
+   * - W4
+     - An asynchronous ``rst_n`` low across seven clock periods can be sampled low at eight edges and become a cold
+       reset, which brings back W1. The integration notes gave the benches' reset lengths as four to six edges,
+       while ``reset_locks_lost`` uses seven and eight.
+     - low
+     - The integration notes ask for at least nine periods at power-up and at most six for a reset of one copy, and
+       give the lengths that the benches use.
+     - none (a specification rule)

@@ -208,9 +208,11 @@ A shorter, warm reset keeps it, so frames written before the reset stay locked u
 (*Bharani-PKD interface*, Reset and Buffer locking). The chip's power-on reset must hold ``rst_n`` low for at least
 eight edges of a running ``clk``, and a reset of one copy while its neighbours run must be shorter than eight edges.
 A long reset of one copy alone clears the record, and the integrator's next frame can then overwrite a frame that is
-still to be read. The testbenches hold ``rst_n`` low for eight edges at power-up (ten in the four-state check), and
-for four to six edges for a reset of the block alone in ``func`` and four with ``test_mode`` high. Warm resets of one
-to three edges have not been simulated.
+still to be read. An asynchronous ``rst_n`` that falls or rises close to an edge can be sampled low once more or once
+less than the clock periods it spans, so we ask for at least nine periods at power-up and at most six for a reset of
+one copy. The testbenches hold ``rst_n`` low for eight edges at power-up (ten in the four-state check) and, for a
+reset of the block alone, for four to seven edges in ``func`` and four with ``test_mode`` high. The case
+``reset_locks_lost`` also gives the block alone a cold reset of eight edges. Warm resets of one to three edges have not been simulated.
 
 The synchronizer's flip-flops power up unknown and are known after three edges with ``rst_n`` low and ``clk``
 running. Until edge *a* + 2 of the first reset the handshake outputs are unknown, so the neighbours must not act on
@@ -489,6 +491,8 @@ lockup latches.
 In shift every clock gate is open, because all 199 gates (``sg13g2_slgcp_1``) take their test enable (``SCE``) from
 ``scan_en``. The SRAMs are held idle while ``scan_en`` is high, so shifting leaves their contents alone. In shift and
 capture ``test_mode`` bypasses the reset synchronizer (*Reset* above), and ``rst_n`` should stay high while shifting.
+Shift and capture leave scan data in the buffer lock record, which a warm reset keeps, so the block needs a cold reset
+after test before it takes frames again.
 
 .. list-table::
    :header-rows: 1

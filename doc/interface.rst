@@ -167,9 +167,9 @@ low after edge *a* and through edge *r*, and the ready outputs are high after ed
 
 A reset with ``rst_n`` sampled low at eight or more edges (*r* − *a* ≥ 8) is a *cold reset*, and a shorter one a
 *warm reset*. The two differ only in the buffer lock record (see Buffer locking), which a cold reset clears and a warm
-reset keeps. Power-up needs a cold reset, with ``clk`` running. A reset of the block alone, while its neighbours keep
-running, must be a warm reset, because the buffers can hold frames still to be read. A warm reset of the block alone
-has this outcome.
+reset keeps. Power-up needs a cold reset, with ``clk`` running, and so does the end of scan test, which leaves scan
+data in the record. A reset of the block alone, while its neighbours keep running, must be a warm reset, because the
+buffers can hold frames still to be read. A warm reset of the block alone has this outcome.
 
 .. list-table::
    :header-rows: 1
