@@ -24,7 +24,7 @@ export TMPDIR := /tmp
 # A stage reruns when the hash of its inputs changes, not their dates. Each stage's key file holds the hash of
 # its scripts, settings and the key of the stage before it, and is rewritten only when that hash changes.
 
-# REVISION=eco1 builds the metal revision pkd_eco1 in its own folder from release 1.3's routed database (mk/eco1.mk).
+# REVISION=eco1 builds the revision pkd_eco1 from its patched RTL in its own folder (mk/eco1.mk).
 REVISION ?=
 ifeq ($(REVISION),)
 DESIGN_JSON ?= designs/pkd.json
@@ -215,12 +215,10 @@ route: $(B)/10_route.gds
 eco: $(B)/12_eco.gds
 final: $(B)/final.odb $(B)/final.gds
 
-ifneq ($(REVISION),eco1)
 $(B)/final.odb: $(B)/12_eco.odb
 	cp $< $@
 $(B)/final.gds: $(B)/12_eco.gds
 	cp $< $@
-endif
 
 # What CI runs of the flow: placement, the floorplan and scan check with its spoiled copy, and sign-off's early run.
 .PHONY: flow_ci

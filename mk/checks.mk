@@ -1,9 +1,8 @@
 # Scan shift and four-state simulation of pkd, included by mk/ci.mk
 
-# The revision's chains change in the ECO, so its scan check reads the routed database.
 ifeq ($(REVISION),eco1)
 CHECKS_DIR := build/checks_eco1
-SCAN_SOURCE := $(B)/final.odb
+SCAN_SOURCE := $(B)/5_place.odb
 else ifeq ($(REVISION),f140)
 CHECKS_DIR := build/checks_f140
 SCAN_SOURCE := $(B)/5_place.odb

@@ -11,10 +11,10 @@ views: $(VIEWS)
 
 # The headers name the last commit that changed the database's sources, not HEAD, so that committing the
 # views leaves their headers and sign-off's comparison with a fresh build as they are.
-# For the revision they are the patch and the scripts that make its database (ECO1_DATABASE_SOURCES, mk/eco1.mk), and
-# for the grade its patches and its own scripts.
-VIEWS_SOURCES_eco1 = $(ECO1_DATABASE_SOURCES)
-VIEWS_SOURCES_f140 = $(F140_PATCHES) f140
+# The revision's and the grade's RTL are patched copies in their build folders, so for them the sources are pkd's RTL
+# and the patches, and for the grade its own scripts too.
+VIEWS_SOURCES_eco1 = $(PKD_RTL) eco/notch.patch
+VIEWS_SOURCES_f140 = $(PKD_RTL) $(F140_PATCHES) f140
 VIEWS_COMMIT = $(shell git log -1 --format=%h -- $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) flow $(VIEWS_SOURCES_$(REVISION)))
 
 # timing models and parasitics, one corner a session

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # make signoff: every level from its sources to GDS, sign-off of all six levels and the project's checks
 #
-# The 140 MHz grade pkd_f140 and its test top run as one chain from the start, beside pkd (release 1.3), which is
-# built to its views first. Then two more chains run side by side: release 1.3 with its test top, and the revision
-# pkd_eco1 with its own test top on its views. In each chain every target runs after the one before it, even when
+# The 140 MHz grade pkd_f140 and its test top run as one chain from the start, beside pkd (release 1.5), which is
+# built to its views first. Then two more chains run side by side: release 1.5 with its test top, and the revision
+# pkd_eco1 from its RTL through the same flow, with its own test top on its views. In each chain every target runs after the one before it, even when
 # an earlier one fails, and the script fails if any did. Every chain logs to build/signoff_CHAIN.log. With
 # RELEASE=1 each chain ends with sign-off's release runs of its two levels, on the figures that RECORD=1 has just
 # written.
@@ -14,8 +14,8 @@ record=${RECORD:-}
 release=${RELEASE:-}
 base_targets="signoff_pkd check_floorplan check_clock_tree check_port_resets scan_shift four_state check_lef_antenna
 pair_signoff pair_flat pair_models"
-eco1_targets="eco1_synth eco1_final views check_lef_antenna signoff_pkd scan_shift four_state eco1_mutants eco1_slack pair_signoff
-pair_flat pair_models"
+eco1_targets="eco1_final views check_floorplan check_clock_tree check_port_resets check_lef_antenna signoff_pkd scan_shift
+four_state eco1_mutants pair_signoff pair_flat pair_models"
 f140_targets="final views check_floorplan check_clock_tree check_clock_tree_final check_port_resets scan_shift four_state check_lef_antenna
 f140_mutants signoff_pkd pair_signoff pair_flat pair_models"
 
@@ -58,7 +58,7 @@ eco1=$!
 wait $base || status=1
 wait $eco1 || status=1
 wait $f140 || status=1
-grep -hE "^(==|FAILED|SIGNOFF|PASS|FAIL|SCAN|scan_shift|four_state|check_lef_antenna|ECO1_MUTANTS|ECO1_SLACK|PKD_F140_MUTANTS)" \
+grep -hE "^(==|FAILED|SIGNOFF|PASS|FAIL|SCAN|scan_shift|four_state|check_lef_antenna|ECO1_MUTANTS|PKD_F140_MUTANTS)" \
     build/signoff_pkd.log build/signoff_pkd_eco1.log build/signoff_pkd_f140.log
 
 # the grade's energy per cycle against release 1.3's, on sign-off's figure and counted

@@ -53,7 +53,7 @@ reason = "reserved in every kind of coordinate word; the interface ignores reser
 sources.VDD = [["TopMetal1", 17.42, 80.00], ["TopMetal1", 83.28, 80.00], ["TopMetal1", 184.08, 80.00], ["TopMetal1", 284.88, 80.00], ["TopMetal1", 385.68, 80.00], ["TopMetal1", 486.48, 80.00], ["TopMetal1", 587.28, 80.00], ["TopMetal1", 688.08, 80.00], ["TopMetal1", 788.88, 80.00], ["TopMetal1", 889.68, 80.00], ["TopMetal1", 922.58, 80.00], ["TopMetal1", 990.48, 80.00], ["TopMetal1", 1091.28, 80.00], ["TopMetal1", 1192.08, 80.00], ["TopMetal1", 1292.88, 80.00], ["TopMetal1", 1393.68, 80.00], ["TopMetal1", 1494.48, 80.00], ["TopMetal1", 1595.28, 80.00], ["TopMetal1", 1696.08, 80.00], ["TopMetal1", 1796.88, 80.00], ["TopMetal1", 1836.86, 80.00], ["TopMetal1", 83.28, 280.00], ["TopMetal1", 184.08, 280.00], ["TopMetal1", 284.88, 280.00], ["TopMetal1", 385.68, 280.00], ["TopMetal1", 486.48, 280.00], ["TopMetal1", 587.28, 280.00], ["TopMetal1", 688.08, 280.00], ["TopMetal1", 788.88, 280.00], ["TopMetal1", 889.68, 280.00], ["TopMetal1", 990.48, 280.00], ["TopMetal1", 1091.28, 280.00], ["TopMetal1", 1192.08, 280.00], ["TopMetal1", 1292.88, 280.00], ["TopMetal1", 1393.68, 280.00], ["TopMetal1", 1494.48, 280.00], ["TopMetal1", 1595.28, 280.00], ["TopMetal1", 1696.08, 280.00], ["TopMetal1", 1796.88, 280.00], ["TopMetal1", 83.28, 480.00], ["TopMetal1", 184.08, 480.00], ["TopMetal1", 284.88, 480.00], ["TopMetal1", 385.68, 480.00], ["TopMetal1", 486.48, 480.00], ["TopMetal1", 587.28, 480.00], ["TopMetal1", 688.08, 480.00], ["TopMetal1", 788.88, 480.00], ["TopMetal1", 889.68, 480.00], ["TopMetal1", 990.48, 480.00], ["TopMetal1", 1091.28, 480.00], ["TopMetal1", 1192.08, 480.00], ["TopMetal1", 1292.88, 480.00], ["TopMetal1", 1393.68, 480.00], ["TopMetal1", 1494.48, 480.00], ["TopMetal1", 1595.28, 480.00], ["TopMetal1", 1696.08, 480.00], ["TopMetal1", 1796.88, 480.00], ["TopMetal1", 83.28, 680.00], ["TopMetal1", 184.08, 680.00], ["TopMetal1", 284.88, 680.00], ["TopMetal1", 385.68, 680.00], ["TopMetal1", 486.48, 680.00], ["TopMetal1", 587.28, 680.00], ["TopMetal1", 688.08, 680.00], ["TopMetal1", 788.88, 680.00], ["TopMetal1", 889.68, 680.00], ["TopMetal1", 990.48, 680.00], ["TopMetal1", 1091.28, 680.00], ["TopMetal1", 1192.08, 680.00], ["TopMetal1", 1292.88, 680.00], ["TopMetal1", 1393.68, 680.00], ["TopMetal1", 1494.48, 680.00], ["TopMetal1", 1595.28, 680.00], ["TopMetal1", 1696.08, 680.00], ["TopMetal1", 1796.88, 680.00], ["TopMetal1", 83.28, 880.00], ["TopMetal1", 184.08, 880.00], ["TopMetal1", 284.88, 880.00], ["TopMetal1", 385.68, 880.00], ["TopMetal1", 486.48, 880.00], ["TopMetal1", 587.28, 880.00], ["TopMetal1", 688.08, 880.00], ["TopMetal1", 788.88, 880.00], ["TopMetal1", 889.68, 880.00], ["TopMetal1", 990.48, 880.00], ["TopMetal1", 1091.28, 880.00], ["TopMetal1", 1192.08, 880.00], ["TopMetal1", 1292.88, 880.00], ["TopMetal1", 1393.68, 880.00], ["TopMetal1", 1494.48, 880.00], ["TopMetal1", 1595.28, 880.00], ["TopMetal1", 1696.08, 880.00], ["TopMetal1", 1796.88, 880.00], ["TopMetal1", 17.42, 1080.00], ["TopMetal1", 83.28, 1080.00], ["TopMetal1", 184.08, 1080.00], ["TopMetal1", 284.88, 1080.00], ["TopMetal1", 385.68, 1080.00], ["TopMetal1", 486.48, 1080.00], ["TopMetal1", 587.28, 1080.00], ["TopMetal1", 688.08, 1080.00], ["TopMetal1", 788.88, 1080.00], ["TopMetal1", 889.68, 1080.00], ["TopMetal1", 922.58, 1080.00], ["TopMetal1", 990.48, 1080.00], ["TopMetal1", 1091.28, 1080.00], ["TopMetal1", 1192.08, 1080.00], ["TopMetal1", 1292.88, 1080.00], ["TopMetal1", 1393.68, 1080.00], ["TopMetal1", 1494.48, 1080.00], ["TopMetal1", 1595.28, 1080.00], ["TopMetal1", 1696.08, 1080.00], ["TopMetal1", 1796.88, 1080.00], ["TopMetal1", 1836.86, 1080.00]]
 sources.VSS = [["TopMetal1", 10.58, 180.00], ["TopMetal1", 32.88, 180.00], ["TopMetal1", 133.68, 180.00], ["TopMetal1", 234.48, 180.00], ["TopMetal1", 335.28, 180.00], ["TopMetal1", 436.08, 180.00], ["TopMetal1", 536.88, 180.00], ["TopMetal1", 637.68, 180.00], ["TopMetal1", 738.48, 180.00], ["TopMetal1", 839.28, 180.00], ["TopMetal1", 940.08, 180.00], ["TopMetal1", 1040.88, 180.00], ["TopMetal1", 1141.68, 180.00], ["TopMetal1", 1242.48, 180.00], ["TopMetal1", 1343.28, 180.00], ["TopMetal1", 1444.08, 180.00], ["TopMetal1", 1544.88, 180.00], ["TopMetal1", 1645.68, 180.00], ["TopMetal1", 1746.48, 180.00], ["TopMetal1", 1830.02, 180.00], ["TopMetal1", 32.88, 380.00], ["TopMetal1", 133.68, 380.00], ["TopMetal1", 234.48, 380.00], ["TopMetal1", 335.28, 380.00], ["TopMetal1", 436.08, 380.00], ["TopMetal1", 536.88, 380.00], ["TopMetal1", 637.68, 380.00], ["TopMetal1", 738.48, 380.00], ["TopMetal1", 839.28, 380.00], ["TopMetal1", 940.08, 380.00], ["TopMetal1", 1040.88, 380.00], ["TopMetal1", 1141.68, 380.00], ["TopMetal1", 1242.48, 380.00], ["TopMetal1", 1343.28, 380.00], ["TopMetal1", 1444.08, 380.00], ["TopMetal1", 1544.88, 380.00], ["TopMetal1", 1645.68, 380.00], ["TopMetal1", 1746.48, 380.00], ["TopMetal1", 32.88, 580.00], ["TopMetal1", 133.68, 580.00], ["TopMetal1", 234.48, 580.00], ["TopMetal1", 335.28, 580.00], ["TopMetal1", 436.08, 580.00], ["TopMetal1", 536.88, 580.00], ["TopMetal1", 637.68, 580.00], ["TopMetal1", 738.48, 580.00], ["TopMetal1", 839.28, 580.00], ["TopMetal1", 940.08, 580.00], ["TopMetal1", 1040.88, 580.00], ["TopMetal1", 1141.68, 580.00], ["TopMetal1", 1242.48, 580.00], ["TopMetal1", 1343.28, 580.00], ["TopMetal1", 1444.08, 580.00], ["TopMetal1", 1544.88, 580.00], ["TopMetal1", 1645.68, 580.00], ["TopMetal1", 1746.48, 580.00], ["TopMetal1", 32.88, 780.00], ["TopMetal1", 133.68, 780.00], ["TopMetal1", 234.48, 780.00], ["TopMetal1", 335.28, 780.00], ["TopMetal1", 436.08, 780.00], ["TopMetal1", 536.88, 780.00], ["TopMetal1", 637.68, 780.00], ["TopMetal1", 738.48, 780.00], ["TopMetal1", 839.28, 780.00], ["TopMetal1", 940.08, 780.00], ["TopMetal1", 1040.88, 780.00], ["TopMetal1", 1141.68, 780.00], ["TopMetal1", 1242.48, 780.00], ["TopMetal1", 1343.28, 780.00], ["TopMetal1", 1444.08, 780.00], ["TopMetal1", 1544.88, 780.00], ["TopMetal1", 1645.68, 780.00], ["TopMetal1", 1746.48, 780.00], ["TopMetal1", 10.58, 980.00], ["TopMetal1", 32.88, 980.00], ["TopMetal1", 133.68, 980.00], ["TopMetal1", 234.48, 980.00], ["TopMetal1", 335.28, 980.00], ["TopMetal1", 436.08, 980.00], ["TopMetal1", 536.88, 980.00], ["TopMetal1", 637.68, 980.00], ["TopMetal1", 738.48, 980.00], ["TopMetal1", 839.28, 980.00], ["TopMetal1", 940.08, 980.00], ["TopMetal1", 1040.88, 980.00], ["TopMetal1", 1141.68, 980.00], ["TopMetal1", 1242.48, 980.00], ["TopMetal1", 1343.28, 980.00], ["TopMetal1", 1444.08, 980.00], ["TopMetal1", 1544.88, 980.00], ["TopMetal1", 1645.68, 980.00], ["TopMetal1", 1746.48, 980.00], ["TopMetal1", 1830.02, 980.00]]
 
-# Power of release 1.3 on the workload at typical, spares in, against 16.80 mW and 8.99 mW of clock in release 1.2.
+# Power of release 1.5 on the workload at typical, spares in, against 16.80 mW and 8.99 mW of clock in release 1.2.
 [[goal]]
 figure = "power_mw"
 max = 14.5

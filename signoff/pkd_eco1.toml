@@ -11,17 +11,6 @@ gds = "build/pkd_eco1/final.gds"
 [vars]
 views = "build/pkd_eco1/views"
 
-# The revision is release 1.3's routed database changed in metal: spare cells take new connections, and only
-# wires on Metal1 to Metal4 and Via1 to Via3 change, so the layers listed here, Via4 and all above it, are release
-# 1.3's. The notch register, spare_3_3_flop, joins the tree as one more sink of a free-running leaf. The three spare
-# muxes of the change keep their cells and places, so no kept item sees them.
-[frozen]
-start = "build/pkd/final.odb"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["spare_3_3_flop"]
-reason = "the notch register is the spare flop of cluster 3_3, an added sink of clknet_leaf_7_clk_regs"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/pkd.sdc"]
@@ -64,24 +53,7 @@ reason = "reserved in every kind of coordinate word; the interface ignores reser
 sources.VDD = [["TopMetal1", 17.42, 80.00], ["TopMetal1", 83.28, 80.00], ["TopMetal1", 184.08, 80.00], ["TopMetal1", 284.88, 80.00], ["TopMetal1", 385.68, 80.00], ["TopMetal1", 486.48, 80.00], ["TopMetal1", 587.28, 80.00], ["TopMetal1", 688.08, 80.00], ["TopMetal1", 788.88, 80.00], ["TopMetal1", 889.68, 80.00], ["TopMetal1", 922.58, 80.00], ["TopMetal1", 990.48, 80.00], ["TopMetal1", 1091.28, 80.00], ["TopMetal1", 1192.08, 80.00], ["TopMetal1", 1292.88, 80.00], ["TopMetal1", 1393.68, 80.00], ["TopMetal1", 1494.48, 80.00], ["TopMetal1", 1595.28, 80.00], ["TopMetal1", 1696.08, 80.00], ["TopMetal1", 1796.88, 80.00], ["TopMetal1", 1836.86, 80.00], ["TopMetal1", 83.28, 280.00], ["TopMetal1", 184.08, 280.00], ["TopMetal1", 284.88, 280.00], ["TopMetal1", 385.68, 280.00], ["TopMetal1", 486.48, 280.00], ["TopMetal1", 587.28, 280.00], ["TopMetal1", 688.08, 280.00], ["TopMetal1", 788.88, 280.00], ["TopMetal1", 889.68, 280.00], ["TopMetal1", 990.48, 280.00], ["TopMetal1", 1091.28, 280.00], ["TopMetal1", 1192.08, 280.00], ["TopMetal1", 1292.88, 280.00], ["TopMetal1", 1393.68, 280.00], ["TopMetal1", 1494.48, 280.00], ["TopMetal1", 1595.28, 280.00], ["TopMetal1", 1696.08, 280.00], ["TopMetal1", 1796.88, 280.00], ["TopMetal1", 83.28, 480.00], ["TopMetal1", 184.08, 480.00], ["TopMetal1", 284.88, 480.00], ["TopMetal1", 385.68, 480.00], ["TopMetal1", 486.48, 480.00], ["TopMetal1", 587.28, 480.00], ["TopMetal1", 688.08, 480.00], ["TopMetal1", 788.88, 480.00], ["TopMetal1", 889.68, 480.00], ["TopMetal1", 990.48, 480.00], ["TopMetal1", 1091.28, 480.00], ["TopMetal1", 1192.08, 480.00], ["TopMetal1", 1292.88, 480.00], ["TopMetal1", 1393.68, 480.00], ["TopMetal1", 1494.48, 480.00], ["TopMetal1", 1595.28, 480.00], ["TopMetal1", 1696.08, 480.00], ["TopMetal1", 1796.88, 480.00], ["TopMetal1", 83.28, 680.00], ["TopMetal1", 184.08, 680.00], ["TopMetal1", 284.88, 680.00], ["TopMetal1", 385.68, 680.00], ["TopMetal1", 486.48, 680.00], ["TopMetal1", 587.28, 680.00], ["TopMetal1", 688.08, 680.00], ["TopMetal1", 788.88, 680.00], ["TopMetal1", 889.68, 680.00], ["TopMetal1", 990.48, 680.00], ["TopMetal1", 1091.28, 680.00], ["TopMetal1", 1192.08, 680.00], ["TopMetal1", 1292.88, 680.00], ["TopMetal1", 1393.68, 680.00], ["TopMetal1", 1494.48, 680.00], ["TopMetal1", 1595.28, 680.00], ["TopMetal1", 1696.08, 680.00], ["TopMetal1", 1796.88, 680.00], ["TopMetal1", 83.28, 880.00], ["TopMetal1", 184.08, 880.00], ["TopMetal1", 284.88, 880.00], ["TopMetal1", 385.68, 880.00], ["TopMetal1", 486.48, 880.00], ["TopMetal1", 587.28, 880.00], ["TopMetal1", 688.08, 880.00], ["TopMetal1", 788.88, 880.00], ["TopMetal1", 889.68, 880.00], ["TopMetal1", 990.48, 880.00], ["TopMetal1", 1091.28, 880.00], ["TopMetal1", 1192.08, 880.00], ["TopMetal1", 1292.88, 880.00], ["TopMetal1", 1393.68, 880.00], ["TopMetal1", 1494.48, 880.00], ["TopMetal1", 1595.28, 880.00], ["TopMetal1", 1696.08, 880.00], ["TopMetal1", 1796.88, 880.00], ["TopMetal1", 17.42, 1080.00], ["TopMetal1", 83.28, 1080.00], ["TopMetal1", 184.08, 1080.00], ["TopMetal1", 284.88, 1080.00], ["TopMetal1", 385.68, 1080.00], ["TopMetal1", 486.48, 1080.00], ["TopMetal1", 587.28, 1080.00], ["TopMetal1", 688.08, 1080.00], ["TopMetal1", 788.88, 1080.00], ["TopMetal1", 889.68, 1080.00], ["TopMetal1", 922.58, 1080.00], ["TopMetal1", 990.48, 1080.00], ["TopMetal1", 1091.28, 1080.00], ["TopMetal1", 1192.08, 1080.00], ["TopMetal1", 1292.88, 1080.00], ["TopMetal1", 1393.68, 1080.00], ["TopMetal1", 1494.48, 1080.00], ["TopMetal1", 1595.28, 1080.00], ["TopMetal1", 1696.08, 1080.00], ["TopMetal1", 1796.88, 1080.00], ["TopMetal1", 1836.86, 1080.00]]
 sources.VSS = [["TopMetal1", 10.58, 180.00], ["TopMetal1", 32.88, 180.00], ["TopMetal1", 133.68, 180.00], ["TopMetal1", 234.48, 180.00], ["TopMetal1", 335.28, 180.00], ["TopMetal1", 436.08, 180.00], ["TopMetal1", 536.88, 180.00], ["TopMetal1", 637.68, 180.00], ["TopMetal1", 738.48, 180.00], ["TopMetal1", 839.28, 180.00], ["TopMetal1", 940.08, 180.00], ["TopMetal1", 1040.88, 180.00], ["TopMetal1", 1141.68, 180.00], ["TopMetal1", 1242.48, 180.00], ["TopMetal1", 1343.28, 180.00], ["TopMetal1", 1444.08, 180.00], ["TopMetal1", 1544.88, 180.00], ["TopMetal1", 1645.68, 180.00], ["TopMetal1", 1746.48, 180.00], ["TopMetal1", 1830.02, 180.00], ["TopMetal1", 32.88, 380.00], ["TopMetal1", 133.68, 380.00], ["TopMetal1", 234.48, 380.00], ["TopMetal1", 335.28, 380.00], ["TopMetal1", 436.08, 380.00], ["TopMetal1", 536.88, 380.00], ["TopMetal1", 637.68, 380.00], ["TopMetal1", 738.48, 380.00], ["TopMetal1", 839.28, 380.00], ["TopMetal1", 940.08, 380.00], ["TopMetal1", 1040.88, 380.00], ["TopMetal1", 1141.68, 380.00], ["TopMetal1", 1242.48, 380.00], ["TopMetal1", 1343.28, 380.00], ["TopMetal1", 1444.08, 380.00], ["TopMetal1", 1544.88, 380.00], ["TopMetal1", 1645.68, 380.00], ["TopMetal1", 1746.48, 380.00], ["TopMetal1", 32.88, 580.00], ["TopMetal1", 133.68, 580.00], ["TopMetal1", 234.48, 580.00], ["TopMetal1", 335.28, 580.00], ["TopMetal1", 436.08, 580.00], ["TopMetal1", 536.88, 580.00], ["TopMetal1", 637.68, 580.00], ["TopMetal1", 738.48, 580.00], ["TopMetal1", 839.28, 580.00], ["TopMetal1", 940.08, 580.00], ["TopMetal1", 1040.88, 580.00], ["TopMetal1", 1141.68, 580.00], ["TopMetal1", 1242.48, 580.00], ["TopMetal1", 1343.28, 580.00], ["TopMetal1", 1444.08, 580.00], ["TopMetal1", 1544.88, 580.00], ["TopMetal1", 1645.68, 580.00], ["TopMetal1", 1746.48, 580.00], ["TopMetal1", 32.88, 780.00], ["TopMetal1", 133.68, 780.00], ["TopMetal1", 234.48, 780.00], ["TopMetal1", 335.28, 780.00], ["TopMetal1", 436.08, 780.00], ["TopMetal1", 536.88, 780.00], ["TopMetal1", 637.68, 780.00], ["TopMetal1", 738.48, 780.00], ["TopMetal1", 839.28, 780.00], ["TopMetal1", 940.08, 780.00], ["TopMetal1", 1040.88, 780.00], ["TopMetal1", 1141.68, 780.00], ["TopMetal1", 1242.48, 780.00], ["TopMetal1", 1343.28, 780.00], ["TopMetal1", 1444.08, 780.00], ["TopMetal1", 1544.88, 780.00], ["TopMetal1", 1645.68, 780.00], ["TopMetal1", 1746.48, 780.00], ["TopMetal1", 10.58, 980.00], ["TopMetal1", 32.88, 980.00], ["TopMetal1", 133.68, 980.00], ["TopMetal1", 234.48, 980.00], ["TopMetal1", 335.28, 980.00], ["TopMetal1", 436.08, 980.00], ["TopMetal1", 536.88, 980.00], ["TopMetal1", 637.68, 980.00], ["TopMetal1", 738.48, 980.00], ["TopMetal1", 839.28, 980.00], ["TopMetal1", 940.08, 980.00], ["TopMetal1", 1040.88, 980.00], ["TopMetal1", 1141.68, 980.00], ["TopMetal1", 1242.48, 980.00], ["TopMetal1", 1343.28, 980.00], ["TopMetal1", 1444.08, 980.00], ["TopMetal1", 1544.88, 980.00], ["TopMetal1", 1645.68, 980.00], ["TopMetal1", 1746.48, 980.00], ["TopMetal1", 1830.02, 980.00]]
 
-# A metal-only change adds, removes, moves and resizes no cell.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The power goals of release 1.3 hold for the revision too.
+# The power goals of pkd hold for the revision too.
 [[goal]]
 figure = "power_mw"
 max = 14.5
@@ -103,10 +75,9 @@ built = "$views/pkd_*.lib"
 committed = "views_eco1/pkd_*.sdc"
 built = "$views/pkd_*.sdc"
 
-# The project's own checks that the revision runs, each on a copy of the build with its fault planted. The
-# floorplan, clock tree and port reset checks read release 1.3's placed and tree databases, which the revision keeps
-# as they are (frozen), so their faults stay with pkd. A command that reads a database names it with make -o, so
-# that make takes the spoiled files as they stand and starts no flow stage.
+# The project's own checks, each on a copy of the build with its fault planted. A command that reads a database
+# names it with make -o, so that make takes the spoiled files as they stand and starts no flow stage. The test
+# top's stage keys hash pkd's views, so without it the spoiled model would restart the test top's flow.
 [[fault]]
 name = "models_wrong_corner"
 build = "cp $views/pkd_fast.lib $views/pkd_slow.lib"
@@ -115,25 +86,48 @@ says = "FAIL  models slow"
 needs = ["$views/pkd.v", "$views/pkd_*.spef"]
 release = true
 
+# The tree check writes its verdicts to the stage log, so they are printed from there.
+[[fault]]
+name = "clock_tree_delay"
+build = "TREE=build/pkd_eco1/7_cts.odb openroad -no_init -exit tests/faults/clock_delay.tcl"
+command = "rm -f build/pkd_eco1/7_cts.rpt && make -o build/pkd_eco1/7_cts.odb REVISION=eco1 check_clock_tree THREADS=1 || { grep FAIL build/pkd_eco1/7_cts_check.log; exit 1; }"
+says = "FAIL  insertion"
+needs = ["build/pkd_eco1/7_cts.odb"]
+release = true
+
+[[fault]]
+name = "floorplan_sram_mirrored"
+build = "PLACED=build/pkd_eco1/5_place.odb openroad -no_init -exit tests/faults/sram_mirrored.tcl"
+command = "make -o build/pkd_eco1/5_place.odb REVISION=eco1 check_floorplan"
+says = "FAIL  macros/bank0"
+needs = ["build/pkd_eco1/5_place.odb", "build/pkd_eco1/2_floorplan.odb"]
+release = true
+
+[[fault]]
+name = "floorplan_scan_cut"
+build = "PLACED=build/pkd_eco1/5_place.odb openroad -no_init -exit tests/faults/scan_link_cut.tcl"
+command = "make -o build/pkd_eco1/5_place.odb REVISION=eco1 check_floorplan"
+says = "FAIL  scan/all"
+needs = ["build/pkd_eco1/5_place.odb", "build/pkd_eco1/2_floorplan.odb"]
+release = true
+
+[[fault]]
+name = "port_reset_on_tree"
+build = "PLACED=build/pkd_eco1/5_place.odb openroad -no_init -exit tests/faults/port_reset.tcl"
+command = "make -o build/pkd_eco1/5_place.odb REVISION=eco1 check_port_resets"
+says = "FAIL  chain_in_ready"
+needs = ["build/pkd_eco1/5_place.odb"]
+release = true
+
 # scripts/scan_shift.tcl writes the spoiled netlist where scan_shift reads it.
 [[fault]]
 name = "scan_chain_cut"
-build = "DAMAGE=1 PLACED=build/pkd_eco1/final.odb NETLIST=build/checks_eco1/scan/pkd_place.v openroad -no_init -exit scripts/scan_shift.tcl"
-command = "make -o build/pkd_eco1/final.odb REVISION=eco1 scan_shift"
+build = "DAMAGE=1 PLACED=build/pkd_eco1/5_place.odb NETLIST=build/checks_eco1/scan/pkd_place.v openroad -no_init -exit scripts/scan_shift.tcl"
+command = "make -o build/pkd_eco1/5_place.odb REVISION=eco1 scan_shift"
 says = "FAIL  chain 2 is cut"
-needs = ["build/pkd_eco1/final.odb"]
+needs = ["build/pkd_eco1/5_place.odb"]
 release = true
 
-# The fault of the ECO itself: the notch register keeps its clock on the tie net.
-[[fault]]
-name = "notch_clock_tied"
-build = "openroad -no_init -exit tests/faults/notch_clock_tied.tcl && rm -f build/checks_eco1/scan/pkd_place.v"
-command = "make -o build/pkd_eco1/final.odb REVISION=eco1 scan_shift"
-says = "chain 2: FAIL"
-needs = ["build/pkd_eco1/final.odb"]
-release = true
-
-# The patch goes into the frozen RTL, from which make eco1_rtl copies and patches the revision's.
 [[fault]]
 patch = "tests/faults/four_state_reset.patch"
 command = "make REVISION=eco1 four_state"
