@@ -90,8 +90,13 @@ if {$width >= $row_open} {
 }
 set site_width 0.48
 set row_height 3.78
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($height / $row_height) * $row_height}]
+
+# The outline was fixed at RTL freeze (1,845.60 x 1,160.46 um of die), so the core keeps that size, and the rule only
+# reports what this netlist would ask for.
+set core_size {1830.24 1145.34}
+note [format "core by the rule for this netlist: %.2f x %.2f um, kept at %.2f x %.2f um" \
+    [expr {ceil($width / $site_width) * $site_width}] [expr {ceil($height / $row_height) * $row_height}] {*}$core_size]
+lassign $core_size width height
 set die_width [expr {$width + 2 * $core_margin_x}]
 set die_height [expr {$height + 2 * $core_margin_y}]
 initialize_floorplan -site CoreSite \
