@@ -16,4 +16,20 @@ if {$::env(ECO_TO) eq "12_eco"} {
         repair_timing_of_the_resizer {*}$args
     }
 }
+# repair_design splits a net over its fanout limit with sg13g2_buf_1, chosen without the wire that the timer cannot
+# see on a routed database. An antenna diode of the global route can put a net of the list loop's broadcasts at 9
+# loads, and two such splits in series cost the loop 1.1 ns once rerouted (-1.053 ns at slow). The round's own
+# buffers are therefore made sg13g2_buf_4 at least.
+rename repair_design repair_design_of_the_resizer
+proc repair_design {args} {
+    repair_design_of_the_resizer {*}$args
+    set sized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::masters [$inst getName]] || ![regexp {^(fanout|wire)[0-9]+$} [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+        incr sized
+    }
+    puts "ECO: $sized of the round's own buffers made sg13g2_buf_4"
+}
 source [file join [file dirname [info script]] .. .. flow eco.tcl]
