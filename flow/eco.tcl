@@ -100,8 +100,11 @@ puts "ECO: $sram_buffers SRAM outputs buffered"
 
 repair_design {*}$electrical_margins
 # On a routed database the timer keeps each pin's extracted wire, so a swapped pin would be judged on its twin's
-# parasitics: one round that swapped 11 pins reached +0.158 ns and came out at -0.021 ns once rerouted.
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
+# parasitics: one round that swapped 11 pins reached +0.158 ns and came out at -0.021 ns once rerouted. The second
+# round leaves out buffer removal, whose slew estimate stopped the resizer with signal 11 (in
+# estimateSlewsAfterBufferRemoval) in the second round of release 1.5's build.
+set setup_skips [expr {$to eq "12_eco" ? "-skip_buffer_removal" : ""}]
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap {*}$setup_skips
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 
 # The last electrical repair sees every net on placement estimates, the resizer's own new nets included. Without
