@@ -98,7 +98,23 @@ foreach inst [sram_insts] {
 }
 puts "ECO: $sram_buffers SRAM outputs buffered"
 
+# repair_design splits a net over its fanout limit with the smallest buffer, chosen without the wire that the timer
+# cannot see on a routed database until the round is routed again. An antenna diode of the global route can put a
+# broadcast net at 9 loads, and such splits cost 0.5 to 1.1 ns once rerouted (pkd_eco1 and the grade on release 1.5).
+# The round's own fanout and wire buffers are therefore made sg13g2_buf_4 at least.
+proc size_round_buffers {} {
+    set sized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::masters [$inst getName]] || ![regexp {^(fanout|wire)[0-9]+$} [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+        incr sized
+    }
+    puts "ECO: $sized of the round's own buffers made sg13g2_buf_4"
+}
+
 repair_design {*}$electrical_margins
+size_round_buffers
 # On a routed database the timer keeps each pin's extracted wire, so a swapped pin would be judged on its twin's
 # parasitics: one round that swapped 11 pins reached +0.158 ns and came out at -0.021 ns once rerouted. The second
 # round leaves out buffer removal, whose slew estimate stopped the resizer with signal 11 (in
@@ -111,6 +127,7 @@ repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 # them it once left an sg13g2_buf_1 of its own driving 0.35 pF to loads 1 mm apart.
 estimate_parasitics -placement
 repair_design {*}$electrical_margins
+size_round_buffers
 connect_supplies
 
 # Cells that the repair left alone are locked while the new and resized ones are legalized.
