@@ -2,18 +2,18 @@ Bharani-PKD speed grade pkd_f140
 ================================
 
 ``pkd_f140`` is ``pkd`` with the function of ``pkd_eco1``, closed at 140 MHz (7.142 ns). It keeps the ports, pin
-positions, outline and TopMetal1 supply pins of release 1.3, so a chip can place it in the same slot and configure it
+positions, outline and TopMetal1 supply pins of release 1.5, so a chip can place it in the same slot and configure it
 the same way. Its RTL differs from that of ``pkd_eco1`` in the list, the two chain slices and the interpolator, each
 change made for timing at 140 MHz.
 
 RTL of the grade
 ----------------
 
-The grade's RTL is built, not kept. ``make f140_rtl`` copies the frozen RTL of release 1.3 into
+The grade's RTL is built, not kept. ``make f140_rtl`` copies the frozen RTL of release 1.5 into
 ``build/pkd_f140/rtl/``, applies ``eco/notch.patch`` as for ``pkd_eco1``, and then applies the grade's own two
 patches (see ``mk/f140.mk``): ``f140/rtl.patch`` for the list and the chain slices, and ``f140/interp.patch`` for the
 interpolator. We chose patches on a copy, as for the revision, for three reasons. The frozen RTL stays as it is, so
-release 1.3 and ``pkd_eco1`` still rebuild equal to their stage checksums. The patches are the whole difference between
+release 1.5 and ``pkd_eco1`` still rebuild equal to their stage checksums. The patches are the whole difference between
 ``pkd_eco1`` and the grade, about 250 added and 110 removed lines in six files, so a reviewer reads the change itself
 with its context instead of comparing two trees of twenty files. And a patch applies only where its context still
 matches, so a change underneath it stops the build instead of leaving the grade on stale code.
@@ -318,11 +318,11 @@ recorded in ``runs/f140_tree.rst``.
 
 Latency buffers. The builder hangs the clock gates on the tree of ``clk`` and the free-running registers on a tree
 of their own behind latency buffers, which it adds until the free-running registers arrive with the gated groups,
-whose registers sit behind their gate and its own small tree. It puts in 107 of them for the grade, all
+whose registers sit behind their gate and its own small tree. It puts in 99 of them for release 1.5's grade, all
 ``sg13g2_buf_16``, although most drive a single clock gate, SRAM pin or buffer. Each takes the smallest of
 ``sg13g2_buf_2`` and ``sg13g2_buf_8`` that keeps the arrival at every one of its loads within 12 ps of the
-builder's, taken from the root down against the builder's arrivals, so the tree keeps its balance: 62 become
-``sg13g2_buf_8`` and 19 ``sg13g2_buf_2``.
+builder's, taken from the root down against the builder's arrivals, so the tree keeps its balance: 45 become
+``sg13g2_buf_8`` and 12 ``sg13g2_buf_2``.
 
 SRAMs. The read needs each SRAM clock pin at least 0.3 ns ahead of its read registers with the derates in
 (*Bharani-PKD architecture*, Speed grade f140). Each SRAM clock pin is first moved up its own branch, a buffer at a
@@ -345,7 +345,8 @@ Early registers. ``u_list.insert_valid`` and ``u_list.insert_bank`` launch into 
 clock pin arrives well before the registers, so each moves up the tree by up to 0.2 ns, but no earlier than the SRAM
 clock pins may come.
 
-After the tree (placement parasitics) and on the routed database (extracted at slow), flow of commit 3a16af8:
+After the tree (placement parasitics) and on the routed database (extracted at slow), release 1.5's grade on the flow
+of commit ad89290:
 
 .. list-table::
    :header-rows: 1
@@ -355,17 +356,17 @@ After the tree (placement parasitics) and on the routed database (extracted at s
      - after the tree
      - routed
    * - insertion, latest register
-     - 1.911 ns
-     - 2.046 ns
+     - 1.921 ns
+     - 2.109 ns
    * - skew over registers and SRAMs
-     - 0.541 ns
-     - 0.587 ns
+     - 0.536 ns
+     - 0.612 ns, a miss of 12 ps
    * - SRAM clock lead over its read registers, derates in, least of the eight banks
-     - 0.337 ns
-     - 0.347 ns
+     - 0.316 ns
+     - 0.367 ns
    * - chain slice registers, spread
-     - 0.149 ns
-     - 0.109 ns
+     - 0.093 ns
+     - 0.097 ns
    * - clock network power on the workload at typical (sign-off)
      -
-     - 6.59 mW, 1.09 mW of it in the 78 latency buffers
+     - 6.43 mW

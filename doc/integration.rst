@@ -10,16 +10,17 @@ crosses ``pkd`` on TopMetal2 only, which also carries its power straps.
 This note gives what the chip has to provide around each copy. The design is the RTL at ``LIST_DEPTH`` = 24. Unless
 a table says otherwise, its figures come from the release 1.3 run, ``make signoff RECORD=1`` in a clone of commit
 ba968a3, and from the routed databases that it signed off. Its build started from an empty ``build/`` on the flow of
-commit 067c8fc, which ties the spare flops off and sizes the clock tree's leaves (``runs/release_1.3.rst``). ``make
-integration_figures`` gathers the figures from the last whole run into ``runs/integration_figures.rst``, and where
-that file names a later run than this note, its figures hold.
+commit 067c8fc, which ties the spare flops off and sizes the clock tree's leaves (``runs/release_1.3.rst``). Release
+1.5 is release 1.3 with the buffer lock record kept through a warm reset (*Reset* below), built again with the same
+flow, so its placement, tree, scan chains and figures are its own. ``make integration_figures`` gathers the figures
+from the last whole run into ``runs/integration_figures.rst``, and where that file names a later run than this note,
+its figures hold.
 
-Two revisions of ``pkd`` can be placed: release 1.3 and ``pkd_eco1``, which is release 1.3 changed in metal alone to
-add the static-target notch (*Bharani-PKD interface*, Revisions). They share the cells and their places, the outline,
-the pins, the power grid and the abstract, pin for pin, so everything in this note holds for both unless it names one.
-The chip picks one revision for all four copies. Its views are in ``views_eco1/``, and it differs at the chip only in
-its timing models, by picoseconds (*Hand-off views*), and in scan chain 2, which is one flop longer (*Test*). Its
-figures come from the release 1.4 run (``runs/release_1.4.rst``).
+Two revisions of ``pkd`` can be placed: release 1.5 and ``pkd_eco1``, which adds the static-target notch
+(*Bharani-PKD interface*, Revisions). ``pkd_eco1`` is built from release 1.5's RTL with ``eco/notch.patch`` through
+the same flow, so the two share the outline, the pins, the power grid and the floorplan, and each has its own
+placement, tree, scan chains and views (``views/`` and ``views_eco1/``). Everything in this note holds for both
+unless it names one. The chip picks one revision for all four copies.
 
 Placement and the chain
 -----------------------
@@ -534,11 +535,9 @@ after test before it takes frames again.
      - ``u_map_writer.gen_bank[4].u_write_buffer.gen_entry[2].data[2]$_DFF_P_``
      - ``u_bank4.read_data[0]$_DFF_P_``
 
-In the metal revision ``pkd_eco1`` chain 2 holds 879 flops: its notch register (``spare_3_3_flop``) sits between
-``u_coord_ingress.gen_point[31].range_point[3]`` and ``u_coord_ingress.cfg_tile[3]``, and every other chain and every
-chain's first and last flop are as above. So ``pkd_eco1`` needs test patterns of its own, and release 1.3's do not fit
-it. A full load of the longest chain takes 878 shift cycles in release 1.3, 17.56 us at 50 MHz, and 879 in ``pkd_eco1``.
-The chains were traced in the routed
+Release 1.5 and ``pkd_eco1`` have chains of their own, stitched by the same rule on their own placements, so each
+needs test patterns of its own. A full load of the longest chain takes 878 shift cycles in release 1.3, 17.56 us at
+50 MHz. The chains were traced in the routed
 database from each ``scan_out[i]`` back through the ``SCD`` pins and buffers to ``scan_in[i]``. No chain ends on a
 reset synchronizer flop or on a flop whose output drives more than four loads, so each ``scan_out[i]`` is taken
 from a short net of its own by one buffer.
@@ -688,17 +687,19 @@ within the release 1.3 run:
 Speed grade pkd_f140
 --------------------
 
-``pkd_f140`` runs at 140 MHz (7.142 ns) with the function of ``pkd_eco1``. Its abstract equals release 1.3's in size,
+``pkd_f140`` runs at 140 MHz (7.142 ns) with the function of ``pkd_eco1``. Its abstract equals release 1.5's in size,
 pins, pin shapes and supply pins (``make f140_abstract``), so it takes the same slot, straps and feed points, and
 everything above holds for it except what this section gives. All four copies of a chip must be of one grade. Its
-views are in ``views_f140/``. It gives SIGNOFF PASS in the working build, with its test top (``runs/f140_tree.rst``).
-The figures below are from that build, on the flow of commit 3a16af8.
+views are in ``views_f140/``. It gives SIGNOFF PASS in the working build of release 1.5, with its test top, but its
+routed tree misses the skew limit by 12 ps and the test top's insertion limit by 10 ps (``runs/release_1.5.rst``).
+The figures below are from that build, on the flow of commit ad89290, and release 1.5's beside them from the same
+day's build of ``pkd``.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.3 and ``pkd_eco1``
+     - release 1.5
      - ``pkd_f140``
    * - clock in ``func``
      - 120 MHz
@@ -710,29 +711,29 @@ The figures below are from that build, on the flow of commit 3a16af8.
      - 5.416, 3.750, 4.167 ns
      - 4.642, 3.214, 3.571 ns
    * - clock arrival at the registers, mean at slow / typical / fast
-     - 1.818 / 1.169 / 0.803 ns
-     - 1.856 / 1.192 / 0.816 ns
+     - 1.827 / 1.169 / 0.799 ns
+     - 1.878 / 1.205 / 0.824 ns
    * - latest register at slow
-     - 1.950 ns
-     - 2.046 ns
+     - 1.967 ns
+     - 2.109 ns
    * - power on the workload at typical, sign-off / SRAMs counted
-     - 12.71 / 15.61 mW
-     - 15.77 / 19.16 mW
+     - 13.05 / 15.96 mW
+     - 15.73 / 19.13 mW
    * - supply current, counted
-     - 13.01 mA
-     - 15.97 mA
+     - 13.30 mA
+     - 15.94 mA
    * - static drop, sign-off / at the counted current (estimate)
-     - VDD 0.812 / 1.00 mV, VSS 0.566 / 0.70 mV
-     - VDD 1.27 / 1.54 mV, VSS 0.899 / 1.09 mV
+     - VDD 0.782 / 0.956 mV, VSS 0.630 / 0.770 mV
+     - VDD 0.828 / 1.007 mV, VSS 1.150 / 1.398 mV
    * - worst hop slack in flat timing, setup at slow / hold at fast
-     - 4.791 / 0.415 ns
-     - 4.042 / 0.393 ns
+     - 4.814 / 0.391 ns
+     - 4.013 / 0.402 ns
    * - scan chains
-     - 877 to 879 flops
-     - 902 and 903 flops, 7,219 flops in all
+     - 878 and 879 flops, 7,031 flops in all
+     - 903 and 904 flops, 7,228 flops in all
 
-The grade clocks the read registers of each bank late and its SRAM clock early, by 0.35 to 0.39 ns with the derates
-in, so its latest register lies 0.19 ns after the mean. The chip's own insertion budget must allow for it: on the test
-top, whose tree adds 0.66 ns, the latest register is reached after 2.65 ns at slow. The scan chains differ from release
-1.3's, so the grade needs test patterns of its own. The models agree with flat timing within 0.88% on every hop at
+The grade clocks the read registers of each bank late and its SRAM clock early, by 0.37 to 0.43 ns with the derates
+in, so its latest register lies 0.23 ns after the mean. The chip's own insertion budget must allow for it: on the test
+top, whose tree adds 0.66 ns, the latest register is reached after 2.71 ns at slow. The scan chains differ from release
+1.5's, so the grade needs test patterns of its own. The models agree with flat timing within 0.94% on every hop at
 every corner, as ``make REVISION=f140 pair_models`` found.

@@ -8,7 +8,7 @@ behind the ports (peak test, interpolation, sort order) is in the specification,
 Revisions
 ---------
 
-The document covers release 1.5 of ``pkd`` and its metal revision ``pkd_eco1``. They differ in one bit of the
+The document covers release 1.5 of ``pkd`` and its revision ``pkd_eco1``. They differ in one bit of the
 configuration header.
 
 .. list-table::

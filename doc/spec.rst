@@ -5,8 +5,8 @@ Bharani-PKD finds local peaks in one range slice of a radar's range-Doppler powe
 of a bin in both axes, and keeps the K strongest detections of a frame in a sorted list. Four copies stand in a column.
 Each copy merges the list of the copy above it into its own and passes the result down, so the last copy holds the K
 strongest peaks of the whole map. The macro ``pkd`` is built in IHP SG13G2 at 120 MHz (8.333 ns) around eight 512x32
-single-port SRAMs. The ports, word formats and handshake rules are in *Bharani-PKD interface*. Release 1.3 is frozen,
-and revision ``pkd_eco1``, made from it in metal alone, adds a static-target notch to the peak test (section
+single-port SRAMs. The ports, word formats and handshake rules are in *Bharani-PKD interface*. Release 1.5 is frozen,
+and revision ``pkd_eco1``, made from its RTL with one patch, adds a static-target notch to the peak test (section
 Static-target notch below).
 
 Normal operation
@@ -82,7 +82,7 @@ Static-target notch
 
 Targets that stand still, such as walls and machines, return at Doppler bin 0 (zero velocity). Revision ``pkd_eco1``
 lets the CFAR engine keep them out of the list with a notch on that bin. Bit 5 of the configuration header sets or
-clears the notch register, which sits beside the tile ID in ``pkd_coord_ingress`` and resets to 0. Release 1.3 ignores
+clears the notch register, which sits beside the tile ID in ``pkd_coord_ingress`` and resets to 0. Release 1.5 ignores
 the bit.
 
 While the notch is set, a cell of Doppler bin 0 is dropped at the peak test as a halo-row cell is. Its window is still

@@ -44,7 +44,7 @@ f140_place:
 f140_function: f140_rtl
 	$(SIGNOFF) run signoff/pkd_f140.toml --only lock,design,bench --out build/signoff_function_f140
 
-# Energy per cycle on the workload at most 10% above release 1.3's, on sign-off's figure and counted, from the
+# Energy per cycle on the workload at most 10% above release 1.5's, on sign-off's figure and counted, from the
 # routed netlists and sign-off runs as they stand
 .PHONY: f140_energy f140_energy_fault
 F140_ENERGY := build/sram_energy/pkd_f140/sram_energy.json
@@ -110,7 +110,7 @@ f140_groups:
 		> build/f140_groups/$${level}_$${mode}_$${check}_$${corner}.log 2>&1 \
 		|| { tail -3 build/f140_groups/$${level}_$${mode}_$${check}_$${corner}.log; exit 255; }'
 	for mode in func shift; do for check in setup hold; do \
-		$(PYTHON) scripts/group_table.py $(foreach corner,slow fast,"release 1.3, $(corner)=build/f140_groups/pkd_$${mode}_$${check}_$(corner).tsv" \
+		$(PYTHON) scripts/group_table.py $(foreach corner,slow fast,"release 1.5, $(corner)=build/f140_groups/pkd_$${mode}_$${check}_$(corner).tsv" \
 		"pkd_f140, $(corner)=build/f140_groups/pkd_f140_$${mode}_$${check}_$(corner).tsv") \
 		> build/f140_groups/$${mode}_$${check}.rst || exit 1; done; done
 	@echo "tables in build/f140_groups/{func,shift}_{setup,hold}.rst"

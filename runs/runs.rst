@@ -245,6 +245,61 @@ DRC the detailed router's markers.
      - 0
      - 0
      - 879,931
+   * - release 1.5 ``pkd``, flow 36763ae (:doc:`release_1.5`)
+     - 4dd43bb
+     - second ECO round, stopped by the resizer (signal 11); the first round +0.141 / +0.049
+     - +0.141
+     - 0
+     - 0.049
+     - 0
+     - 0
+     - not taken
+   * - release 1.5 ``pkd``, flow 599e4b8 (:doc:`release_1.5`)
+     - 4dd43bb
+     - sign-off, ``SIGNOFF PASS``, 30 checks; an earlier build whose outline followed the utilization rule failed
+       ``goals`` on a die of 2,142,859 um2
+     - +0.150
+     - 0
+     - 0.051
+     - 0
+     - 0
+     - 874,586
+   * - ``pkd_eco1`` from its RTL, flow 36763ae (:doc:`release_1.5`)
+     - 4dd43bb
+     - first ECO round, -0.467 ns through a fanout buffer of the round
+     - -0.467
+     - -0.47
+     - 0.033
+     - 0
+     - 0
+     - not taken
+   * - ``pkd_eco1`` from its RTL, flow 599e4b8 (:doc:`release_1.5`)
+     - 4dd43bb
+     - sign-off, ``SIGNOFF PASS``, 30 checks
+     - +0.146
+     - 0
+     - 0.033
+     - 0
+     - 0
+     - 873,565
+   * - grade ``pkd_f140`` on release 1.5, flow 4dd43bb (:doc:`release_1.5`)
+     - 4dd43bb
+     - second ECO round; the first round took the list loop to -1.053 ns
+     - -1.053
+     - -248.11
+     - 0.051
+     - 0
+     - 0
+     - not taken
+   * - grade ``pkd_f140`` on release 1.5, flow ad89290 (:doc:`release_1.5`)
+     - 4dd43bb
+     - sign-off, ``SIGNOFF PASS``, 30 checks; the project's tree check misses skew (0.612 ns)
+     - +0.032
+     - 0
+     - 0.051
+     - 0
+     - 0
+     - 882,016
 
 Runs of pkd_pair
 ----------------
@@ -316,12 +371,13 @@ the record gives.
      - +0.148
      - 0
 
-RTL freeze is declared at the RTL of commit 7579c5f: the passing sign-off run of ``pkd`` calls for no RTL change. From
-then on an RTL change needs a reason from a report, a review row or a failing test.
+RTL freeze was declared at the RTL of commit 7579c5f: the passing sign-off run of ``pkd`` called for no RTL change. From
+then on an RTL change needs a reason from a report, a review row or a failing test. Release 1.5 moves it to the RTL of
+4dd43bb, for the warm reset's lock record (review W1, :doc:`release_1.5`).
 
 ``pkd_placed.png`` is the layout of the last placed run, written by ``make image``; ``pkd_routed.png`` that of the
 passing routed run of release 1.1, written by ``make image_routed``. ``pkd_units.png`` is the routed layout of
-release 1.3 with its units in colour, written by ``make image_units``, and ``pkd_eco1_routed.png`` the routed
-``pkd_eco1`` with the ECO's nets and spares marked, written by ``make eco1_image``. ``f140_placed.png`` and
-``f140_units.png`` are the placed and the routed grade with its units in colour, written by ``make REVISION=f140
+release 1.5 with its units in colour, written by ``make image_units``, and ``pkd_eco1_routed.png`` the routed
+``pkd_eco1`` of release 1.4 with the ECO's nets and spares marked, written by ``make eco1_image`` at commit 94227af. ``f140_placed.png`` and
+``f140_units.png`` are the placed grade of release 1.3 and the routed grade of release 1.5 with its units in colour, written by ``make REVISION=f140
 image_units_placed`` and ``image_units``.
