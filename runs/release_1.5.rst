@@ -213,7 +213,7 @@ were not run on release 1.5.
    * - power by sign-off / counted, clock (mW)
      - 12.71 / 15.61, 5.28
      - 13.05 / 15.96, 5.63
-     - 13.10 / @@ECO1_COUNTED@@, 5.64
+     - 13.10 / 16.01, 5.64
      - 15.73 / 19.13, 6.43
    * - static drop VDD / VSS (mV)
      - 0.812 / 0.566

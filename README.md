@@ -44,7 +44,7 @@ spare cells, which the flow adds at placement. Release 1.3's and release 1.4's f
 | port registers from the mean arrival | sign-off's 0.5 ns | 0.246 ns | 0.201 ns | sign-off |
 | slew, capacitance, fanout | Liberty's and the SDC's | no miss | no miss | sign-off |
 | static IR drop at the chip's feed points | at most 2% per rail | VDD 0.782 mV (0.065%), VSS 0.630 mV (0.053%) | VDD 1.05 mV, VSS 0.638 mV | sign-off |
-| power on the workload at typical (goal) | at most 14.5 mW | 13.05 mW by sign-off, 15.96 mW with the SRAMs' access energy counted | 13.10 mW, @@ECO1_COUNTED@@ | sign-off, `make sram_energy` |
+| power on the workload at typical (goal) | at most 14.5 mW | 13.05 mW by sign-off, 15.96 mW with the SRAMs' access energy counted | 13.10 mW, 16.01 mW | sign-off, `make sram_energy` |
 | clock power on the workload at typical (goal) | at most 7.0 mW | 5.63 mW | 5.64 mW | sign-off |
 | DRC, LVS, antennas, router | no marker | 0, clean, 0, 0 | 0, clean, 0, 0 | sign-off |
 | equivalence, RTL against netlist, crossings, gate-level bench | pass | pass | pass | sign-off |
@@ -86,16 +86,16 @@ spare cells, which the flow adds at placement. Release 1.3's and release 1.4's f
 
 ## Status
 
-Release 1.5 is release 1.3 with the map writer's buffer lock record kept through a warm reset, so a reset of the
-block alone no longer lets the integrator overwrite frames that are still to be read (*Bharani-PKD interface*,
-Reset; [runs/release_1.5.rst](runs/release_1.5.rst)). A reset that holds `rst_n` low for eight edges or more is a cold
-reset and clears the record, so power-up and the end of scan test need one; a reset of one copy alone must be
-shorter. Every level takes the change and was built again from synthesis: `pkd`, `pkd_eco1` and `pkd_f140`, each with
-its test top. In the working build all six levels give SIGNOFF PASS: `pkd` and `pkd_eco1` with 30 checks each, `pkd_f140`
-with 30, and the three test tops with 29 each. Two of the project's own tree checks miss on the grade: its routed
-skew over registers and SRAMs is 0.612 ns against 0.6 ns, and its test top's insertion 2.710 ns against 2.7 ns; both
-stand in `signoff/pending`, and the test top's later stages were run past its check. Every other project check
-passed at every level, the warm-reset cases among them.
+Release 1.5 is release 1.3 with the map writer's buffer lock record kept through a warm reset, so a reset of the block
+alone no longer lets the integrator overwrite frames that are still to be read (*Bharani-PKD interface*, Reset;
+[runs/release_1.5.rst](runs/release_1.5.rst)). A reset that holds `rst_n` low for eight edges or more is a cold reset
+and clears the record, so power-up and the end of scan test need one; a reset of one copy alone must be shorter. Every
+level takes the change and was built again from synthesis: `pkd`, `pkd_eco1` and `pkd_f140`, each with its test top.
+In the working build all six levels give SIGNOFF PASS: `pkd` and `pkd_eco1` with 30 checks each, `pkd_f140` with 30,
+and the three test tops with 29 each. Two of the project's own tree checks miss on the grade: its routed skew over
+registers and SRAMs is 0.612 ns against 0.6 ns, and its test top's insertion 2.710 ns against 2.7 ns; both stand in
+`signoff/pending`, and the test top's later stages were run past its check. Every other project check passed at every
+level, the warm-reset cases among them.
 
 The release 1.5 run of `make signoff RECORD=1 RELEASE=1` in a clean clone from an empty `build/` is not made: the
 figures come from the working build, whose targets ran one by one, and they have not been repeated from an empty
@@ -120,7 +120,7 @@ buildable from their commits. RTL freeze stands at the RTL of commit 4dd43bb. Th
 Release 1.5 takes 13.05 mW on the workload at typical by sign-off, 5.63 mW of it in the clock (release 1.3: 12.71
 and 5.28 mW). Sign-off prices the eight SRAMs at 0.37 mW, because it evaluates the access conditions of their `A_CLK`
 power from each enable's own probability. Counted from the workload on the routed netlist (`make sram_energy`), they
-take 3.27 mW, so release 1.5 takes 15.96 mW and misses the goal of 14.5 mW by 1.46 mW, and `pkd_eco1` @@ECO1_POWER@@.
+take 3.27 mW, so release 1.5 takes 15.96 mW and misses the goal of 14.5 mW by 1.46 mW, and `pkd_eco1` 16.01 mW, a miss of 1.51 mW.
 The goal stands, and the power goals of `pkd` and `pkd_eco1` are `tool:` rows in `signoff/pending`, with the
 project's count standing in for the SRAM share; signoff 1.6d still gives the SRAMs 0.365 mW. The grade meets its own
 goals both ways. The spare flops are tied off and leave the clock tree and the scan chains, so they cost nothing until
@@ -148,15 +148,16 @@ that drives more than four loads, so every `scan_out` is taken from a short net 
 
 Open: the grade's routed tree misses its skew limit by 12 ps and its test top's insertion limit by 10 ps (see
 [runs/release_1.5.rst](runs/release_1.5.rst)); a tree whose read registers aim nearer their SRAMs cut the skew but
-broke bank 5's lead, and another was not tried. The clean-clone release run of release 1.5 is not made. The latency delay buffers that the tree builder puts on the ungated clock of `pkd` and
-`pkd_eco1` are not resized, as the grade's are. The registered target bank select that would give the list insertion
-loop margin by design was not made (a change after RTL freeze). The unit fences stay a trial behind `UNIT_FENCES=1`
-([runs/unit_plan.rst](runs/unit_plan.rst)). The 72 spare flops are not scan tested, since they hold no logic; one
-that an ECO uses stays off the chains unless the ECO stitches it in. The specification's limits for the test top give
-no `cells` (sign-off's size check takes the 64,000 of two copies from `signoff/pkd_pair.toml`) and name only the
-clock `clk`. Earlier releases: 1.4 ([runs/release_1.4.rst](runs/release_1.4.rst)), 1.3
-([runs/release_1.3.rst](runs/release_1.3.rst)), 1.2 ([runs/release_1.2.rst](runs/release_1.2.rst)), 1.1
-([runs/release_1.1.rst](runs/release_1.1.rst)) and 1.0 ([runs/release_1.0.rst](runs/release_1.0.rst)).
+broke bank 5's lead, and another was not tried. The clean-clone release run of release 1.5 is not made. The latency
+delay buffers that the tree builder puts on the ungated clock of `pkd` and `pkd_eco1` are not resized, as the grade's
+are. The registered target bank select that would give the list insertion loop margin by design was not made (a change
+after RTL freeze). The unit fences stay a trial behind `UNIT_FENCES=1` ([runs/unit_plan.rst](runs/unit_plan.rst)). The
+72 spare flops are not scan tested, since they hold no logic; one that an ECO uses stays off the chains unless the ECO
+stitches it in. The specification's limits for the test top give no `cells` (sign-off's size check takes the 64,000 of
+two copies from `signoff/pkd_pair.toml`) and name only the clock `clk`. Earlier releases: 1.4
+([runs/release_1.4.rst](runs/release_1.4.rst)), 1.3 ([runs/release_1.3.rst](runs/release_1.3.rst)), 1.2
+([runs/release_1.2.rst](runs/release_1.2.rst)), 1.1 ([runs/release_1.1.rst](runs/release_1.1.rst)) and 1.0
+([runs/release_1.0.rst](runs/release_1.0.rst)).
 
 Known weaknesses: two mutants of sign-off's draw survive the twelve runs of `pkd` and `pkd_eco1`. One changes a
 divider quotient of 128 into 127, which both round to an offset of 64, so no input can show it. The other inverts
