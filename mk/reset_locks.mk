@@ -10,13 +10,14 @@ reset_locks: eco1_rtl f140_rtl
 	tests/reset_locks/run.sh designs/pkd_eco1.json build/reset_locks/pkd_eco1
 	tests/reset_locks/run.sh designs/pkd_f140.json build/reset_locks/pkd_f140
 
-# The same runs on a copy whose warm reset clears the lock record must both fail.
+# The same runs on a copy whose warm reset clears the lock record must all fail.
 reset_locks_fault:
 	@mkdir -p build/reset_locks
 	@if tests/reset_locks/run.sh designs/pkd.json build/reset_locks/fault tests/reset_locks/locks_cleared.patch \
 		> build/reset_locks/fault.log 2>&1; then echo "reset_locks passed a design whose warm reset clears the locks"; exit 1; fi
 	@grep "BENCH FAIL" build/reset_locks/fault.log
-	@grep -q "2 runs in .* 2 failed" build/reset_locks/fault.log || { echo "a run passed on the spoiled design"; exit 1; }
+	@grep -Eq "^bench: ([0-9]+) runs in [0-9]+ ms, \1 failed$$" build/reset_locks/fault.log \
+		|| { echo "a run passed on the spoiled design"; exit 1; }
 	@echo "reset_locks fails on the spoiled design, as it should"
 
 # fixed mutants of the lock record and the cold-reset count, each caught by the reset_locks runs
