@@ -81,7 +81,7 @@ define stage
 	if [ $$status -ne 0 ]; then grep -E -i "^error|\] error|error:" $(B)/$(1).log | tail -5; exit $$status; fi
 endef
 
-OPENROAD_SCRIPTS := flow/common.tcl flow/settings.tcl flow/regions.tcl $(SDC_FILE)
+OPENROAD_SCRIPTS := flow/common.tcl flow/settings.tcl flow/regions.tcl flow/sram_diodes.tcl $(SDC_FILE)
 
 # A stage's script: the grade's own where it has one, otherwise release 1.3's. The grade's scripts source
 # f140/flow/common.tcl, which adds the grade's settings to release 1.3's.
@@ -287,6 +287,7 @@ include mk/power.mk
 include mk/eco1.mk mk/eco1_checks.mk
 include mk/f140.mk mk/f140_checks.mk
 include mk/sram_energy.mk
+include mk/antenna.mk
 
 # ---------------------------------------------------------------------------
 # sign-off

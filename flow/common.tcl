@@ -1,6 +1,7 @@
 # Views, settings and checks shared by the OpenROAD stages
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] sram_diodes.tcl]
 
 set kit $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)

@@ -156,6 +156,10 @@ foreach register $early_registers {
     puts [format "%s: clock %.3f ns, moved up %d buffers to about %.3f ns" $register $start $moves $arrival]
 }
 
+# SRAM clock diodes
+# flow/sram_diodes.tcl: a diode at each SRAM clock pin, on its net as the tree leaves it.
+add_sram_clock_diodes $cts_cluster_size
+
 # legal placement
 puts "cells joining their unit's fence: [join_groups]"
 detailed_placement

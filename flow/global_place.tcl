@@ -142,6 +142,10 @@ foreach bterm [$block getBTerms] {
     incr diodes
 }
 puts "input diodes: $diodes"
+
+# SRAM diodes
+# flow/sram_diodes.tcl: a diode at every SRAM input but the clock, and beside every gate of an SRAM output.
+add_sram_diodes
 connect_supplies
 check_constraints
 check_macros
