@@ -1,0 +1,42 @@
+# Antenna check of the GDS, with the metal and gates inside the SRAMs, included by the Makefile
+#
+# check_antennas in the flow sees only the routed metal and the SRAM's abstract, which gives part of the macro's
+# own wire. This check runs the kit's KLayout antenna deck on the level's final GDS, in a copy written at run
+# time by scripts/antenna_deck.py in which a diode protects a gate only from the metal that joins the two
+# (Ant.b, 200, and Ant.d, 20, on every gate). scripts/antenna_report.py lists each net over a limit with its ratio
+# and the SRAM that holds its gate. On the full GDS the deck takes about half an hour or more; it runs outside CI.
+#
+# check_antenna_gds_fault runs the same deck on three layouts of one SRAM with a 300 um Metal2 wire on an address
+# pin (scripts/antenna_fault_gds.py): with no diode, and with a diode joined only on Metal3, the check must fail
+# on Metal2; with the diode joined on Metal2 it must pass. It takes under a minute and runs in CI.
+
+ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_THREADS ?= 8
+ANTENNA_FAULT := build/antenna_fault
+
+.PHONY: check_antenna_gds check_antenna_gds_fault
+
+check_antenna_gds: $(B)/final.gds
+	$(PYTHON) scripts/antenna_deck.py $(ANTENNA_KIT_DECK) $(B)/antenna_strict.drc
+	rm -f $(B)/antenna_gds.lyrdb
+	$(KLAYOUT) -b -r $(B)/antenna_strict.drc -rd input=$(abspath $(B))/final.gds -rd topcell=pkd \
+		-rd report=$(abspath $(B))/antenna_gds.lyrdb -rd threads=$(ANTENNA_THREADS) > $(B)/antenna_gds.log 2>&1 \
+		|| { tail -5 $(B)/antenna_gds.log; echo "FAIL  antenna_gds: the deck did not finish"; exit 1; }
+	$(PYTHON) scripts/antenna_report.py $(B)/antenna_gds.lyrdb --def $(B)/12_eco.def > $(B)/antenna_gds.rpt; \
+		status=$$?; cat $(B)/antenna_gds.rpt; exit $$status
+
+check_antenna_gds_fault:
+	@mkdir -p $(ANTENNA_FAULT)
+	@$(PYTHON) scripts/antenna_deck.py $(ANTENNA_KIT_DECK) $(ANTENNA_FAULT)/antenna_strict.drc
+	@for case in bare:fail_metal2 high_diode:fail_metal2 diode:pass; do \
+		name=$${case%%:*}; expect=$${case#*:}; \
+		$(KLAYOUT) -b -r scripts/antenna_fault_gds.py -rd case=$$name -rd gds_file=$(ANTENNA_FAULT)/$$name.gds \
+			> $(ANTENNA_FAULT)/$$name.log 2>&1 || { cat $(ANTENNA_FAULT)/$$name.log; exit 1; }; \
+		rm -f $(ANTENNA_FAULT)/$$name.lyrdb; \
+		$(KLAYOUT) -b -r $(ANTENNA_FAULT)/antenna_strict.drc -rd input=$(abspath $(ANTENNA_FAULT))/$$name.gds \
+			-rd topcell=antenna_fault -rd report=$(abspath $(ANTENNA_FAULT))/$$name.lyrdb -rd threads=2 \
+			>> $(ANTENNA_FAULT)/$$name.log 2>&1 || { tail -5 $(ANTENNA_FAULT)/$$name.log; exit 1; }; \
+		echo "== $$name, expected $$expect"; \
+		$(PYTHON) scripts/antenna_report.py $(ANTENNA_FAULT)/$$name.lyrdb --expect $$expect || exit 1; \
+	done
+	@echo "check_antenna_gds fails on an SRAM pin with a long wire and no diode or one joined above Metal2, as it should"
