@@ -12,11 +12,11 @@ cd "$(dirname "$0")/.."
 make=${MAKE:-make}
 record=${RECORD:-}
 release=${RELEASE:-}
-base_targets="signoff_pkd check_floorplan check_clock_tree check_port_resets scan_shift four_state check_lef_antenna
+base_targets="signoff_pkd check_antenna_gds check_floorplan check_clock_tree check_port_resets scan_shift four_state check_lef_antenna
 pair_signoff pair_flat pair_models"
-eco1_targets="eco1_final views check_floorplan check_clock_tree check_port_resets check_lef_antenna signoff_pkd scan_shift
+eco1_targets="eco1_final views check_antenna_gds check_floorplan check_clock_tree check_port_resets check_lef_antenna signoff_pkd scan_shift
 four_state eco1_mutants pair_signoff pair_flat pair_models"
-f140_targets="final views check_floorplan check_clock_tree check_clock_tree_final check_port_resets scan_shift four_state check_lef_antenna
+f140_targets="final views check_antenna_gds check_floorplan check_clock_tree check_clock_tree_final check_port_resets scan_shift four_state check_lef_antenna
 f140_mutants signoff_pkd pair_signoff pair_flat pair_models"
 
 chain() {
@@ -58,7 +58,7 @@ eco1=$!
 wait $base || status=1
 wait $eco1 || status=1
 wait $f140 || status=1
-grep -hE "^(==|FAILED|SIGNOFF|PASS|FAIL|SCAN|scan_shift|four_state|check_lef_antenna|ECO1_MUTANTS|PKD_F140_MUTANTS)" \
+grep -hE "^(==|FAILED|SIGNOFF|PASS|FAIL|SCAN|scan_shift|four_state|check_lef_antenna|antenna_gds|ECO1_MUTANTS|PKD_F140_MUTANTS)" \
     build/signoff_pkd.log build/signoff_pkd_eco1.log build/signoff_pkd_f140.log
 
 # the grade's energy per cycle against release 1.3's, on sign-off's figure and counted
