@@ -18,7 +18,9 @@ second reviewer's reading of those two changes, with an unbounded proof of the c
 a bounded check of the list at four entries and 224 simulations compared port by port (scratch work, not kept here).
 W1 is a fault of release 1.3 found with two warm-reset sequences on every level, and W2 to W4 come from a reading of
 its mend (the cold and warm reset, release 1.5) by a reviewer with no part in it, who ran directed simulations of
-reset lengths 1 to 9 with ends of frame around edge *a* in both modes (scratch work, not kept here).
+reset lengths 1 to 9 with ends of frame around edge *a* in both modes (scratch work, not kept here). A1 is a fault of
+release 1.5's layout, found on the GDS of ``pkd_eco1`` and ``pkd_f140`` with a stricter form of the kit's antenna
+deck.
 
 Bench runs are named by their ``+test`` value in ``designs/pkd.json``, or in ``designs/pkd_eco1.json`` and
 ``designs/pkd_f140.json`` for the revision and the grade.
@@ -348,3 +350,14 @@ Bench runs are named by their ``+test`` value in ``designs/pkd.json``, or in ``d
      - The integration notes ask for at least nine periods at power-up and at most six for a reset of one copy, and
        give the lengths that the benches use.
      - none (a specification rule)
+   * - A1
+     - On the GDS of release 1.5 (commit fa593aa), nets into SRAM address pins are over the kit's antenna ratio of
+       200 once the metal inside the SRAM counts and a diode counts only from the metal that joins it: on
+       ``pkd_eco1`` bank 1's ``A_ADDR[6]`` at 249 on Metal3, on ``pkd_f140`` six address pins of banks 2, 6 and 7 at
+       223 to 251. ``check_antennas`` and sign-off pass them, since the SRAM's abstract gives only part of its own
+       wire, and so does the kit's deck, which counts a diode that only a higher metal joins.
+     - high
+     - A diode at every SRAM input, beside every gate that an SRAM output drives and at each SRAM clock pin, placed
+       next to the pin so that the router joins it on Metal2. ``make check_antenna_gds`` runs the kit's deck on each
+       level's GDS with a diode counted only from the metal that joins it.
+     - ``make check_antenna_gds`` at ``pkd``, ``pkd_eco1`` and ``pkd_f140``, ``make check_antenna_gds_fault``

@@ -640,6 +640,15 @@ output is driven by an ``sg13g2_buf_4`` and every chain input is taken by an ``s
 other input gets a diode beside its port buffer, and ``clk`` beside its clock port buffer. After the clock tree each
 clock gate's enable driver is moved beside the gate, which the tree builder places at its sinks' centroid.
 
+Every SRAM input has an ``sg13g2_antennanp`` of its own (``flow/sram_diodes.tcl``). An SRAM input is one gate of
+0.20 um2, so each micrometre of minimum-width wire on its net adds about 1 to the antenna ratio, against the kit's
+limit of 200, and the macro's own wire to the gate takes up to 41% of that, which ``check_antennas`` sees only as far
+as the SRAM's abstract gives it. A diode counts from the lowest metal that joins it to the gate, so it has to be where
+the router joins it on Metal2, next to the pin. After global placement a diode goes on each input's net in the first
+row beyond the halo at the pin's x, and one beside each gate that an SRAM output drives; the clock tree stage adds
+one at each SRAM clock pin, on its final net, where the net stays within the fanout limit of 8 with it. The
+legalizer gives each diode the nearest free site.
+
 Checks
 ------
 
@@ -657,3 +666,15 @@ build with unit fences it also holds every fenced cell inside its fence and each
 pin, a cut scan link, a removed spare cluster and a list register moved to the west edge, and passes only if the
 check fails on the SRAM, the chain pin, the chains and the spares. The ``units`` items fail on it too when the build
 has fences.
+
+``make check_antenna_gds`` runs the kit's KLayout antenna deck (section 7.1 of the kit's layout rules) on the
+level's final GDS, with the metal and gates inside the SRAMs, which ``check_antennas`` and sign-off do not see. It
+runs a copy of the deck that ``scripts/antenna_deck.py`` writes into the build folder, in which a diode or a driver's
+diffusion protects a gate only on the layers from which the metal joins the two, and every gate is held to the ratio
+without a diode: 200 on the metals (Ant.b) and 20 on the vias (Ant.d). The kit's own deck counts a diode that only a
+higher metal joins, so it passes nets that fail this way. ``scripts/antenna_report.py`` lists each net over a limit
+with its first layer over, its ratio and the SRAM that holds its gate, and fails on a report that lacks a rule of
+the section. The deck takes about half an hour or more on one level. ``make check_antenna_gds_fault`` runs it on
+three small layouts of one SRAM with a 300 um Metal2 wire on ``A_ADDR[6]`` (``scripts/antenna_fault_gds.py``): with
+no diode and with a diode joined only on Metal3 the check must fail on Metal2, and with the diode joined on Metal2 it
+must pass.

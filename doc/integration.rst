@@ -77,6 +77,11 @@ an ``sg13g2_buf_4`` drives each chain output, and each chain input is taken by a
 ``sg13g2_antennanp`` beside it. Every other input pin also has an antenna diode beside its first gate, because the
 chip's antenna check cannot see the gate area inside the macro.
 
+Inside the macro, every SRAM input, every gate that an SRAM output drives and each SRAM clock pin within the fanout
+limit has its own diode next to it, and ``make check_antenna_gds`` judges the macro's GDS with the metal and gates
+inside the SRAMs, counting a diode only from the metal that joins it to the gate (*Floorplan and clocking of pkd*,
+Checks).
+
 Every signal pin of the abstract carries its antenna figures: the gate area behind an input, the diffusion area of
 an output's driver or of the diode on an input's net, and the metal area inside the macro by layer. The chip's
 antenna check can therefore judge each net across the macro boundary. The cell figures are these:

@@ -14,16 +14,26 @@ ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 8
 ANTENNA_FAULT := build/antenna_fault
 
-.PHONY: check_antenna_gds check_antenna_gds_fault
+.PHONY: check_antenna_gds pair_antenna_gds check_antenna_gds_fault
+
+# $(call antenna_gds,GDS,TOP,PREFIX,DEF): the deck on GDS with top cell TOP, report in PREFIX.rpt, SRAMs named
+# from the DEF
+define antenna_gds
+	$(PYTHON) scripts/antenna_deck.py $(ANTENNA_KIT_DECK) $(3)_strict.drc
+	rm -f $(3).lyrdb $(3).rpt
+	$(KLAYOUT) -b -r $(3)_strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) -rd report=$(abspath $(3)).lyrdb \
+		-rd threads=$(ANTENNA_THREADS) > $(3).log 2>&1 \
+		|| { tail -5 $(3).log; echo "FAIL  antenna_gds: the deck did not finish"; exit 1; }
+	$(PYTHON) scripts/antenna_report.py $(3).lyrdb $(if $(4),--def $(4)) > $(3).rpt; \
+		status=$$?; cat $(3).rpt; exit $$status
+endef
 
 check_antenna_gds: $(B)/final.gds
-	$(PYTHON) scripts/antenna_deck.py $(ANTENNA_KIT_DECK) $(B)/antenna_strict.drc
-	rm -f $(B)/antenna_gds.lyrdb
-	$(KLAYOUT) -b -r $(B)/antenna_strict.drc -rd input=$(abspath $(B))/final.gds -rd topcell=pkd \
-		-rd report=$(abspath $(B))/antenna_gds.lyrdb -rd threads=$(ANTENNA_THREADS) > $(B)/antenna_gds.log 2>&1 \
-		|| { tail -5 $(B)/antenna_gds.log; echo "FAIL  antenna_gds: the deck did not finish"; exit 1; }
-	$(PYTHON) scripts/antenna_report.py $(B)/antenna_gds.lyrdb --def $(B)/12_eco.def > $(B)/antenna_gds.rpt; \
-		status=$$?; cat $(B)/antenna_gds.rpt; exit $$status
+	$(call antenna_gds,$(B)/final.gds,pkd,$(B)/antenna_gds,$(B)/12_eco.def)
+
+# the test top's GDS, with both copies' layout from pkd's GDS; its DEF has no SRAM of its own
+pair_antenna_gds: $(P)/final.gds
+	$(call antenna_gds,$(P)/final.gds,pkd_pair,$(P)/antenna_gds,)
 
 check_antenna_gds_fault:
 	@mkdir -p $(ANTENNA_FAULT)

@@ -32,8 +32,9 @@ check_port_resets_fault: $(B)/5_place.odb
 	@grep -q "^FAIL  chain_in_ready" $(B)/check_port_resets_fault.log || { echo "no failure of chain_in_ready"; exit 1; }
 	@echo "check_port_resets fails on the spoiled design, as it should"
 
-# What CI runs, in order of cost: the model, the strict antenna deck on its three small layouts, the cases, lint, the unit benches, sign-off's function checks of each
-# level, the flow through placement with its checks, the grade's flow through global placement, and the early runs.
+# What CI runs, in order of cost: the model, the strict antenna deck on its three small layouts, the cases, lint,
+# the unit benches, sign-off's function checks of each level, the flow through placement with its checks, the
+# grade's flow through global placement, and the early runs.
 ci: model_test check_antenna_gds_fault cases-check lint list_unit interp_unit function pair_function reset_locks reset_locks_fault reset_lock_mutants eco1_function eco1_mutants f140_function f140_mutants f140_abstract f140_abstract_fault flow_ci f140_flow_ci check_port_resets check_port_resets_fault scan_shift scan_shift_fault four_state four_state_fault pair_early
 
 # Every level from its sources to GDS, sign-off of all four levels, the project's own checks, and the checksums of

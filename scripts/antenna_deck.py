@@ -3,7 +3,7 @@
 
     antenna_deck.py KIT_DECK OUT
 
-The kit's deck (IHP SG13G2 Design Rules, section 7.1, rules Ant.a to Ant.i) judges a net by the diode that the
+The kit's deck (section 7.1 of the kit's layout rules, Ant.a to Ant.i) judges a net by the diode that the
 whole finished net joins, so a diode that only a higher metal joins to a gate protects that gate on every lower
 metal too. In this copy a diode or driver diffusion counts on a layer only when the metal up to that layer joins
 it to the gate: the layer's area is then left out of the gate's cumulative ratio, and every gate is held to the
