@@ -4,13 +4,34 @@ source [file join [file dirname [info script]] legalize.tcl]
 # The second round's setup repair stops in the resizer on a buffer that the first round added (RSZ-0074, "Failed to
 # build tree from global routes ... found route to 1 pins, expected 4", at grid (925200, 104400) in three builds of
 # the grade, with and without its buffering move), so the grade's second round leaves setup as the first round
-# left it and repairs only the electrical misses and hold. The first round must therefore meet setup on its own
-# extraction, which the second round's report shows before and after.
+# left it and repairs only the electrical misses and hold. In place of the resizer's setup repair, every
+# sg13g2_buf_1 and sg13g2_buf_2 on a path within the round's setup margin at the slow corner, on the first round's
+# extraction, is made sg13g2_buf_4, unless it is kept from the resizer. The list loop runs through placement
+# buffers that drive a broadcast: with the SRAM diodes the first round left it at -0.024 ns through an sg13g2_buf_1
+# driving eight loads of insert_data[34], and sizing the 24 buffers on the 36 paths within 0.15 ns gave +0.139 ns
+# on the same wires before they were routed again.
+proc size_path_buffers {margin} {
+    set sized [dict create]
+    set paths [find_timing_paths -corner slow -path_delay max -slack_max $margin -group_path_count 1000 \
+        -endpoint_path_count 1]
+    foreach path_end $paths {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} continue
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2} || [$inst isDoNotTouch]} continue
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+            dict set sized [$inst getName] 1
+        }
+    }
+    puts "ECO: [dict size $sized] buffers on [llength $paths] paths within $margin ns made sg13g2_buf_4"
+}
 if {$::env(ECO_TO) eq "12_eco"} {
     rename repair_timing repair_timing_of_the_resizer
     proc repair_timing {args} {
         if {"-setup" in $args} {
-            puts "ECO: setup repair left out in the grade's second round"
+            puts "ECO: the resizer's setup repair left out in the grade's second round"
+            size_path_buffers $::eco_setup_margin
             return
         }
         repair_timing_of_the_resizer {*}$args
