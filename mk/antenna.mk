@@ -4,7 +4,8 @@
 # own wire. This check runs the kit's KLayout antenna deck on the level's final GDS, in a copy written at run
 # time by scripts/antenna_deck.py in which a diode protects a gate only from the metal that joins the two
 # (Ant.b, 200, and Ant.d, 20, on every gate). scripts/antenna_report.py lists each net over a limit with its ratio
-# and the SRAM that holds its gate. On the full GDS the deck takes about half an hour or more; it runs outside CI.
+# and the SRAM that holds its gate. pair_antenna_gds runs it on a test top's GDS, which holds both copies' layout.
+# The deck took 10 to 14 minutes a level on this machine; it runs outside CI.
 #
 # check_antenna_gds_fault runs the same deck on three layouts of one SRAM with a 300 um Metal2 wire on an address
 # pin (scripts/antenna_fault_gds.py): with no diode, and with a diode joined only on Metal3, the check must fail

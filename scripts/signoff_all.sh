@@ -13,11 +13,11 @@ make=${MAKE:-make}
 record=${RECORD:-}
 release=${RELEASE:-}
 base_targets="signoff_pkd check_antenna_gds check_floorplan check_clock_tree check_port_resets scan_shift four_state check_lef_antenna
-pair_signoff pair_flat pair_models"
+pair_signoff pair_antenna_gds pair_flat pair_models"
 eco1_targets="eco1_final views check_antenna_gds check_floorplan check_clock_tree check_port_resets check_lef_antenna signoff_pkd scan_shift
-four_state eco1_mutants pair_signoff pair_flat pair_models"
+four_state eco1_mutants pair_signoff pair_antenna_gds pair_flat pair_models"
 f140_targets="final views check_antenna_gds check_floorplan check_clock_tree check_clock_tree_final check_port_resets scan_shift four_state check_lef_antenna
-f140_mutants signoff_pkd pair_signoff pair_flat pair_models"
+f140_mutants signoff_pkd pair_signoff pair_antenna_gds pair_flat pair_models"
 
 chain() {
     local name=$1 revision=$2
