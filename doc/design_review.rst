@@ -353,9 +353,10 @@ Bench runs are named by their ``+test`` value in ``designs/pkd.json``, or in ``d
    * - A1
      - On the GDS of release 1.5 (commit fa593aa), nets into SRAM address pins are over the kit's antenna ratio of
        200 once the metal inside the SRAM counts and a diode counts only from the metal that joins it: on
-       ``pkd_eco1`` bank 1's ``A_ADDR[6]`` at 249 on Metal3, on ``pkd_f140`` six address pins of banks 2, 6 and 7 at
-       223 to 251. ``check_antennas`` and sign-off pass them, since the SRAM's abstract gives only part of its own
-       wire, and so does the kit's deck, which counts a diode that only a higher metal joins.
+       ``pkd_eco1`` bank 1's ``A_ADDR[6]`` at 249 on Metal3 (247.7 by ``make check_antenna_gds`` on a rebuild of
+       fa593aa), on ``pkd_f140`` six address pins of banks 2, 6 and 7 at 223 to 251. ``check_antennas`` and
+       sign-off pass them, since the SRAM's abstract gives only part of its own wire, and so does the kit's deck,
+       which counts a diode that only a higher metal joins.
      - high
      - A diode at every SRAM input, beside every gate that an SRAM output drives and at each SRAM clock pin, placed
        next to the pin so that the router joins it on Metal2. ``make check_antenna_gds`` runs the kit's deck on each

@@ -346,7 +346,7 @@ clock pin arrives well before the registers, so each moves up the tree by up to 
 clock pins may come.
 
 After the tree (placement parasitics) and on the routed database (extracted at slow), release 1.5's grade on the flow
-of commit ad89290:
+of commit 8c12f61, with the SRAM diodes, and its ECO round of 1d75bf1:
 
 .. list-table::
    :header-rows: 1
@@ -357,16 +357,26 @@ of commit ad89290:
      - routed
    * - insertion, latest register
      - 1.921 ns
-     - 2.109 ns
+     - 2.147 ns
    * - skew over registers and SRAMs
-     - 0.536 ns
-     - 0.612 ns, a miss of 12 ps
+     - 0.533 ns
+     - 0.644 ns, a miss of 44 ps
    * - SRAM clock lead over its read registers, derates in, least of the eight banks
      - 0.316 ns
-     - 0.367 ns
+     - 0.357 ns
    * - chain slice registers, spread
-     - 0.093 ns
-     - 0.097 ns
+     - 0.094 ns
+     - 0.103 ns
    * - clock network power on the workload at typical (sign-off)
      -
-     - 6.43 mW
+     - 6.46 mW
+
+ECO rounds
+----------
+
+The grade runs release 1.5's two ECO rounds (``f140/flow/eco.tcl``), with the tree's cells kept out of the list fence.
+The resizer's setup repair stops in the second round on a buffer that the first round added (RSZ-0074), so the second
+round leaves it out. In its place every ``sg13g2_buf_1`` and ``sg13g2_buf_2`` on a path within the round's setup
+margin of 0.15 ns at slow, on the first round's extraction, becomes an ``sg13g2_buf_4``. In the build of 8c12f61 that
+was 24 buffers on 36 paths, and it took the list loop from -0.024 ns after the first round to +0.252 ns; the grade's
+worst path is then the chain output at +0.140 ns (``runs/sram_antenna.rst``).

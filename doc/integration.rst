@@ -695,10 +695,10 @@ Speed grade pkd_f140
 ``pkd_f140`` runs at 140 MHz (7.142 ns) with the function of ``pkd_eco1``. Its abstract equals release 1.5's in size,
 pins, pin shapes and supply pins (``make f140_abstract``), so it takes the same slot, straps and feed points, and
 everything above holds for it except what this section gives. All four copies of a chip must be of one grade. Its
-views are in ``views_f140/``. It gives SIGNOFF PASS in the working build of release 1.5, with its test top, but its
-routed tree misses the skew limit by 12 ps and the test top's insertion limit by 10 ps (``runs/release_1.5.rst``).
-The figures below are from that build, on the flow of commit ad89290, and release 1.5's beside them from the same
-day's build of ``pkd``.
+views are in ``views_f140/``. It gives SIGNOFF PASS in the working build of release 1.5 with the SRAM diodes, with
+its test top, but its routed tree misses the skew limit by 44 ps and the test top's insertion limit by 48 ps
+(``runs/sram_antenna.rst``). The figures below are from that build, on the flow of commit 8c12f61 with the grade's
+ECO round of 1d75bf1, and release 1.5's beside them from the same day's build of ``pkd``.
 
 .. list-table::
    :header-rows: 1
@@ -716,29 +716,29 @@ day's build of ``pkd``.
      - 5.416, 3.750, 4.167 ns
      - 4.642, 3.214, 3.571 ns
    * - clock arrival at the registers, mean at slow / typical / fast
-     - 1.827 / 1.169 / 0.799 ns
-     - 1.878 / 1.205 / 0.824 ns
+     - 1.840 / 1.179 / 0.807 ns
+     - 1.886 / 1.209 / 0.826 ns
    * - latest register at slow
-     - 1.967 ns
-     - 2.109 ns
+     - 1.977 ns
+     - 2.147 ns
    * - power on the workload at typical, sign-off / SRAMs counted
-     - 13.05 / 15.96 mW
-     - 15.73 / 19.13 mW
+     - 13.16 / 16.07 mW
+     - 15.78 / 19.18 mW
    * - supply current, counted
-     - 13.30 mA
-     - 15.94 mA
+     - 13.39 mA
+     - 15.98 mA
    * - static drop, sign-off / at the counted current (estimate)
-     - VDD 0.782 / 0.956 mV, VSS 0.630 / 0.770 mV
-     - VDD 0.828 / 1.007 mV, VSS 1.150 / 1.398 mV
+     - VDD 0.941 / 1.149 mV, VSS 0.634 / 0.774 mV
+     - VDD 0.826 / 1.004 mV, VSS 1.150 / 1.397 mV
    * - worst hop slack in flat timing, setup at slow / hold at fast
-     - 4.814 / 0.391 ns
-     - 4.013 / 0.402 ns
+     - 4.826 / 0.411 ns
+     - 3.914 / 0.386 ns
    * - scan chains
      - 878 and 879 flops, 7,031 flops in all
      - 903 and 904 flops, 7,228 flops in all
 
-The grade clocks the read registers of each bank late and its SRAM clock early, by 0.37 to 0.43 ns with the derates
-in, so its latest register lies 0.23 ns after the mean. The chip's own insertion budget must allow for it: on the test
-top, whose tree adds 0.66 ns, the latest register is reached after 2.71 ns at slow. The scan chains differ from release
-1.5's, so the grade needs test patterns of its own. The models agree with flat timing within 0.94% on every hop at
+The grade clocks the read registers of each bank late and its SRAM clock early, by 0.36 to 0.43 ns with the derates
+in, so its latest register lies 0.26 ns after the mean. The chip's own insertion budget must allow for it: on the test
+top, whose tree adds 0.66 ns, the latest register is reached after 2.75 ns at slow. The scan chains differ from release
+1.5's, so the grade needs test patterns of its own. The models agree with flat timing within 0.92% on every hop at
 every corner, as ``make REVISION=f140 pair_models`` found.

@@ -300,6 +300,43 @@ DRC the detailed router's markers.
      - 0
      - 0
      - 882,016
+   * - release 1.5 ``pkd`` with the SRAM diodes, flow 8c12f61 (:doc:`sram_antenna`)
+     - 4dd43bb
+     - sign-off, ``SIGNOFF PASS``, 30 checks; no net over a limit in the strict antenna deck
+     - +0.151
+     - 0
+     - 0.050
+     - 0
+     - 0
+     - 883,326
+   * - ``pkd_eco1`` with the SRAM diodes, flow 8c12f61 (:doc:`sram_antenna`)
+     - 4dd43bb
+     - sign-off, ``SIGNOFF PASS``, 30 checks; no net over a limit in the strict antenna deck
+     - +0.165
+     - 0
+     - 0.050
+     - 0
+     - 0
+     - 882,060
+   * - grade ``pkd_f140`` with the SRAM diodes, flow 8c12f61 (:doc:`sram_antenna`)
+     - 4dd43bb
+     - second ECO round of ad89290; the first round left the list loop at -0.027 ns
+     - -0.024
+     - -0.02
+     - 0.050
+     - 0
+     - 0
+     - not taken
+   * - grade ``pkd_f140`` with the SRAM diodes, flow 8c12f61 and ECO 1d75bf1 (:doc:`sram_antenna`)
+     - 4dd43bb
+     - sign-off, ``SIGNOFF PASS``, 30 checks; the project's tree check misses skew (0.644 ns); no net over a limit in
+       the strict antenna deck
+     - +0.140
+     - 0
+     - 0.050
+     - 0
+     - 0
+     - 890,139
 
 Runs of pkd_pair
 ----------------
@@ -370,6 +407,25 @@ the record gives.
      - +0.059
      - +0.148
      - 0
+   * - ``pkd_pair`` with the SRAM diodes (:doc:`sram_antenna`)
+     - ``pkd`` of flow 8c12f61
+     - ``SIGNOFF PASS``, 29 passed; no net over a limit in the strict antenna deck
+     - +0.237
+     - +0.129
+     - 0
+   * - ``pkd_pair_eco1`` with the SRAM diodes (:doc:`sram_antenna`)
+     - ``pkd_eco1`` of flow 8c12f61
+     - ``SIGNOFF PASS``, 29 passed; no net over a limit in the strict antenna deck
+     - +0.328
+     - +0.117
+     - 0
+   * - ``pkd_pair_f140`` with the SRAM diodes (:doc:`sram_antenna`)
+     - ``pkd_f140`` of flow 8c12f61, ECO 1d75bf1
+     - ``SIGNOFF PASS``, 29 passed; its tree check misses insertion (2.748 ns); no net over a limit in the strict
+       antenna deck
+     - +0.161
+     - +0.139
+     - 0
 
 RTL freeze was declared at the RTL of commit 7579c5f: the passing sign-off run of ``pkd`` called for no RTL change. From
 then on an RTL change needs a reason from a report, a review row or a failing test. Release 1.5 moves it to the RTL of
@@ -377,7 +433,7 @@ then on an RTL change needs a reason from a report, a review row or a failing te
 
 ``pkd_placed.png`` is the layout of the last placed run, written by ``make image``; ``pkd_routed.png`` that of the
 passing routed run of release 1.1, written by ``make image_routed``. ``pkd_units.png`` is the routed layout of
-release 1.5 with its units in colour, written by ``make image_units``, and ``pkd_eco1_routed.png`` the routed
+release 1.5 with the SRAM diodes (flow 8c12f61) with its units in colour, written by ``make image_units``, and ``pkd_eco1_routed.png`` the routed
 ``pkd_eco1`` of release 1.4 with the ECO's nets and spares marked, written by ``make eco1_image`` at commit 94227af. ``f140_placed.png`` and
-``f140_units.png`` are the placed grade of release 1.3 and the routed grade of release 1.5 with its units in colour, written by ``make REVISION=f140
+``f140_units.png`` are the placed grade of release 1.3 and the routed grade of release 1.5 with the SRAM diodes with its units in colour, written by ``make REVISION=f140
 image_units_placed`` and ``image_units``.
