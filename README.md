@@ -22,10 +22,10 @@ the static-target notch on configuration header bit 5 (*Bharani-PKD interface*, 
 with `eco/notch.patch` through the same flow. `pkd_f140` is a speed grade with the function of `pkd_eco1` at 140 MHz
 in the same slot, built from its own RTL patches and flow steps (`doc/f140.rst`); its figures are in the second table.
 
-The figures come from the working build of 26 December on the RTL of commit 4dd43bb and the flow of commit 8c12f61,
-which puts an antenna diode at every SRAM input (the grade's second ECO round of 1d75bf1), whose views are committed
-from it, signed off with `make signoff_pkd RECORD=1`, `make REVISION=eco1 signoff_pkd RECORD=1`, `make REVISION=f140
-signoff_pkd RECORD=1` and each level's `pair_signoff` (`runs/signoff.csv`,
+The figures come from the working build of 26 December, on the RTL of commit 4dd43bb and the flow of commit 8c12f61,
+which puts an antenna diode at every SRAM input, with the grade's second ECO round of commit 1d75bf1. The views are
+committed from that build, which was signed off with `make signoff_pkd RECORD=1`, `make REVISION=eco1 signoff_pkd
+RECORD=1`, `make REVISION=f140 signoff_pkd RECORD=1` and each level's `pair_signoff` (`runs/signoff.csv`,
 [runs/sram_antenna.rst](runs/sram_antenna.rst)). They have not been repeated from an empty `build/` in a clean
 clone. Timing is at the slow corner (1.08 V, 125 C) in `func` unless the row says otherwise, with
 scan flops, clock gates, 5% derates and 0.25 ns setup uncertainty in. Cell counts from synthesis leave out the 864
@@ -154,8 +154,8 @@ rebuild of 0b795b8 on this machine at the Makefile's eight threads repeated the 
 database, the DEF and the six views ([runs/repeat.rst](runs/repeat.rst)), so what made that run differ is not known.
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`, with `map_ready` given cycle by cycle and the cold
-and warm reset), the review table (`doc/design_review.rst`, rows W1 to W4 for the warm reset, A1 for the SRAM antennas), the floorplan and
-integration notes, the reference model, the RTL of every unit at full size, the testbenches of both levels (locked)
+and warm reset), the review table (`doc/design_review.rst`, rows W1 to W4 for the warm reset, A1 for the SRAM
+antennas), the floorplan and integration notes, the reference model, the RTL of every unit at full size, the testbenches of both levels (locked)
 and the warm-reset cases on a patched copy, the constraints of both modes, the flow from synthesis to GDS with its
 two ECO rounds, the spare cells with their flops tied off, the power breakdown and goals, the hand-off views
 (committed in `views/`, `views_eco1/` and `views_f140/`, with antenna figures in the abstract) and the test top, the
