@@ -26,8 +26,8 @@ here from commit fa593aa (the flow before the change, at eight threads, in a wor
    FAIL  Ant.b_Metal3: ratio 247.7 against 200, 2 gate(s) at (656.87, 1000.73) in u_bank1.u_sram.u_macro; 5 cumulative steps over, up to 247.7
    FAIL  antenna_gds: 31 rule categories read, 1 net(s) or shape(s) over a limit
 
-This is bank 1's ``A_ADDR[6]``, which measured 249 on Metal3 against 200 on the GDS of fa593aa from a clean
-checkout. The same build of fa593aa put six address pins of ``pkd_f140`` in banks 2, 6 and 7 at 223 to 251 on Metal3
+The check names the SRAM and the place of the gate inside it, not the pin: this is bank 1, on Metal3, where the GDS
+of fa593aa from a clean checkout measured 249 on ``A_ADDR[6]`` against 200. The same build of fa593aa put six address pins of ``pkd_f140`` in banks 2, 6 and 7 at 223 to 251 on Metal3
 and Metal4; the grade of fa593aa was not built again here. ``pkd`` of fa593aa was not built again either.
 
 The mend
@@ -96,7 +96,7 @@ Antenna check of the GDS
    pkd_pair_eco1  PASS  antenna_gds: 31 rule categories read, 0 net(s) or shape(s) over a limit
    pkd_pair_f140  PASS  antenna_gds: 31 rule categories read, 0 net(s) or shape(s) over a limit
 
-Each run of the deck on one level took 12 to 14 minutes. ``make check_antenna_gds_fault`` (in CI) runs the same deck
+Each run of the deck took 10 to 14 minutes, a test top's no longer than a level's. ``make check_antenna_gds_fault`` (in CI) runs the same deck
 on three layouts of one SRAM with a 300 um Metal2 wire on ``A_ADDR[6]``: without a diode, and with a diode that only
 Metal3 joins to the wire, it fails on Metal2 at a ratio of 444.1; with the diode joined on Metal2 it passes. The
 kit's own deck passes the second layout.
